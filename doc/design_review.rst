@@ -1,0 +1,94 @@
+Design review
+=============
+
+Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, and S1 to S4 from the second review. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The count memory has one port and every copy reads and writes it. At one access per slot a copy takes two slots, so copies run at 207.5 M/s instead of 415 M/s and packets at about 155 M/s instead of 298 M/s.
+     - The enqueue pipeline owns the count memory in both phases, reading in one and writing in the other. The last written word is forwarded to a following copy of the same queue, and refused copies write their dropped count.
+     - bench runs workload (``slice_enqueue_mops``, ``slice_packet_mops``) and same_queue (back-to-back copies to one queue, both counts read)
+   * - R2
+     - serious
+     - A dequeue of queue 7 reads its state at edge 3 and writes it back at edge 9. An enqueue to queue 7 in between writes a new tail and occupancy 128, and the write-back restores the old tail or sets occupancy 0. The copy is lost, or the occupancy later wraps to 2,097,088 and the queue refuses everything. Two dequeues of one queue in adjacent slots lose a length in the same way.
+     - Only the dequeue writes a head and only the enqueue writes a tail, under the bit mask. Each write of occupancy and copy count applies its change to the newest value, forwarded from the writes in flight.
+     - bench run same_queue (enqueue one and two slots after a dequeue, two and three dequeues back to back, a queue emptied and refilled in adjacent slots)
+   * - R3
+     - serious
+     - Descriptor 37 has copies in queues 12 and 40, granted in adjacent slots. Both dequeues read a remaining count of 2 and both write 1, so no last-copy flag goes out and the descriptor is never freed. A refusal meeting a dequeue of the same descriptor does the same, and after 512 such leaks every packet is refused.
+     - One read-modify-write stage serves the initial write, refusals and dequeues, and each read takes the newest value in flight for its descriptor.
+     - bench run multicast (adjacent dequeues of one packet, a refusal during a dequeue, drain back to 512 free descriptors)
+   * - R4
+     - serious
+     - A register access is in the core when ``rst_reg_n`` is pulsed. The next request, raised in the first ``clk_reg`` cycle after the reset, is acknowledged by the old access's done with the old data, and its write is lost. A core reset after done but before ``reg_req`` falls drops ``reg_ack`` early and repeats the access.
+     - The core holds a busy level from taking a request until it sees the request fall, and its synchronizer resets to busy. ``reg_ack`` comes from a ``clk_reg`` flop held until ``reg_req`` falls. The core captures address and data when it takes the request, and an acknowledged access is not repeated.
+     - bench runs reg_reset and core_reset (each reset alone in mid-access, and an access in the first cycle after each reset)
+   * - R5
+     - serious
+     - Spine flops on taps of the same delay as the slice clock pins (about 330 ps) are clocked about 200 ps before the slices' flops at 560 ps, twice the 100 ps skew limit.
+     - The spine's flops hang on leaves delayed to the slices' insertion. Skew is budgeted at 50 ps in a slice, 30 ps between slices and 20 ps between spine and slices.
+     - flat-timing script (insertion and skew of every flop and SRAM pin across both levels at SS, TT and FF)
+   * - R6
+     - moderate
+     - Four grants spend all four credits in one cycle. If credits came back as grants entered the grant queue, the scheduler could send a fifth grant before the slice had started four dequeues.
+     - A credit comes back when its grant leaves the grant queue to start the dequeue, at most one per slot. The loop of about six cycles still lets four credits carry one grant every two cycles.
+     - bench runs grants (four grants to one slice in one cycle, at the credit rate, no overflow) and workload (``slice_dequeue_mops``)
+   * - R7
+     - moderate
+     - A packet with an empty destination bitmap has no copy, so its buffer is never released, or ``enq_ready`` stays low for good.
+     - It is refused whole in one slot, released and counted as a drop.
+     - bench run admission (empty bitmap followed by ordinary traffic)
+   * - R8
+     - moderate
+     - ``rst_core_n`` is released after BIST while ``bist_mode`` is still high. The collars pass only BIST inputs, so the walk's writes are lost, every queue keeps head and tail at node 0 and the first enqueues cross their lists.
+     - The walk waits while ``bist_mode`` is high, with ``enq_ready`` and the credits held.
+     - bench run bist (core reset with ``bist_mode`` high, then traffic)
+   * - R9
+     - moderate
+     - A slice 140 um tall leaves 2.8 um for every halo and margin around the macro columns (126, 126 and 137.2 um tall, 33.44 um wide in all).
+     - The first slice outline is about 92 um by 150 um and the top about 220 um by 640 um.
+     - floorplan check (halos, channels at most 12 um) and the first floorplan run in runs/
+   * - R10
+     - moderate
+     - The spine's own units come to 4,000 to 5,000 cells, a third of the 15,000 in the requirements.
+     - Both levels are counted at the first synthesis and the estimate is corrected in the documents. No logic is added to reach a size.
+     - first synthesis record in runs/
+   * - R11
+     - minor
+     - The plan put the dependent dequeue reads one cycle apart with only the collar mux between them, while its own table had them two cycles apart with forwarding and bank selection ahead of the collar.
+     - Wording corrected. The collar adds one mux, and functional forwarding and bank selection may come before it.
+     - collar script
+   * - R12
+     - minor
+     - The admission loop (adder, compare and write enables into the collar mux) takes about 1.24 ns at SS in RVT cells against 1.17 ns available, and closes only in faster cells.
+     - Profiles move to a flip-flop table and the headroom (threshold minus length) is computed while the queue state is read. The loop is then a compare of the forwarded occupancy.
+     - first placed timing of the slice at SS with scan flops, clock gates, OCV and uncertainty, in runs/
+   * - S1
+     - serious
+     - A six-group packet has copy 1 accepted and dequeued at once, without the last-copy flag. Copies 2 to 6 are refused afterwards, the last refusal takes the count to zero and the pointer is released while a cell builder is still reading the buffer.
+     - A dequeue never takes a copy of a packet still being admitted. It returns the empty flag and leaves the queue unchanged.
+     - bench run multicast (late-refusal case)
+   * - S2
+     - serious
+     - With ``bist_mode`` high when the core reset ends, the walk waits and register accesses are blocked behind it. BIST starts on a register write, so it can't be started.
+     - Register accesses are held only during reset and while the walk actually runs.
+     - bench run bist (``bist_mode`` high from power-up)
+   * - S3
+     - serious
+     - A masked macro with a write-mask bit stuck enabled passes BIST, because March C- writes only full masks.
+     - A masked-write pass on the three masked macros follows March C-. It writes inverted data with every other mask bit disabled, even bits and then odd, and checks the disabled bits.
+     - BIST unit test tests/bist (mask fault case)
+   * - S4
+     - serious
+     - The precomputed headroom wraps when the threshold is below the length. With a 1,000-byte threshold a 1,500-byte packet is accepted, and a threshold of 0 accepts nearly everything.
+     - The subtraction's borrow is registered beside the headroom and forces a refusal.
+     - bench run admission (thresholds of 0, length minus 1 and length)

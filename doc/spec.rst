@@ -1,0 +1,411 @@
+Moguer-QM specification
+=======================
+
+Moguer-QM is the virtual output queue manager of the fabric interface chip. Eight ingress pipes, one per slice, enqueue packet descriptors at up to 200 Gb/s each. A distant scheduler grants queues, and the block returns the granted descriptors on four lanes to the cell builders. A multicast packet is stored once and linked into one queue per non-empty fanout group. Its buffer goes back to the pipe on a release port only when the packet is refused, whole or copy by copy. Otherwise the cell builder frees it after the last copy. What is seen at the ports and registers is specified in interface.rst, and this page does not repeat its tables.
+
+Several ideas come from the reference documents. Store-once multicast and linked-list queues over a free list follow "Design and Implementation of a Multicast Input-Buffered ATM Switch for the iPOINT Testbed" (sections "Atomic multicast" and "Queueing structure"), and so do the per-queue counts kept in SRAM behind one incrementer (section "Switch management unit"). Discard by drop precedence against a buffer threshold follows the selective cell discard in "VHDL Design of an ATM Switch" (section "Output Processing").
+
+Levels and floorplan
+--------------------
+
+The block is built in two levels. The slice ``qm_slice`` holds the queues of one ingress pipe in about 22,000 cells and ten SRAMs. It is hardened once and placed eight times, as ``u_slice0`` to ``u_slice7``. The top ``qm_top`` holds the slices and the spine, which steers grants, merges dequeued descriptors and carries the register bus, BIST control and reset distribution.
+
+Slice
+~~~~~
+
+In its own orientation the slice has its outer edge east and its spine edge west. The macros stand in three columns along the outer edge with their pin edges facing the spine, and each column has a pin-access channel on its pin side. The queue state is in the admission loop, so its column is the one nearest the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - macros
+     - width (um)
+     - height (um)
+   * - outer
+     - 3 x fakeram_256x64 (pool banks 0 and 1, counts)
+     - 16.72
+     - 126.0
+   * - middle
+     - 3 x fakeram7_256x32 (link banks 0 to 2)
+     - 8.36
+     - 126.0
+   * - inner
+     - fakeram7_256x32 (link bank 3), 2 x fakeregfile_128x64, fakeregfile_64x64
+     - 8.36
+     - 137.2
+
+Logic fills the 45 to 50 um between the inner column and the spine edge. Enqueue and release pins are on the outer edge and reach the logic over the macros on M5 and M6. Grant, descriptor, register, BIST, scan, clock and reset pins are on the spine edge, with the clock pin at mid-height. The first outline is about 92 um by 150 um and will be fixed after the first synthesis. The slice routes M1 to M6 and its supply pins are its M6 straps.
+
+Top
+~~~
+
+The top is a tall rectangle of about 220 um by 640 um. The slices stand in four rows, row 0 at the south end. In row r, slice 2r is on the west and slice 2r+1 on the east. The west slices are mirrored (MY) so that their outer edge faces west, and all eight share one abstract. The spine is a strip about 36 um wide down the middle, and the plain channels between rows are at most 12 um. The top routes up to M7 over the slices, and M8 and M9 carry power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - side
+   * - ``s{i}_enq_*``, ``s{i}_rel_*``
+     - outer edge of slice i (west for even i, east for odd i)
+   * - ``gnt*``, ``gnt_credit``, ``deq*``, ``clk_core``, ``rst_core_n``
+     - south end of the spine
+   * - ``clk_reg``, ``rst_reg_n``, ``reg_*``, ``scan_*``, ``bist_*``
+     - north end of the spine
+
+Clocks and modes
+----------------
+
+``clk_core`` runs at 830.08 MHz (period 1204.7 ps). It is the 106.25 Gb/s fabric SerDes rate over a 128-bit word, which keeps the block in step with the pipes and cell builders. ``clk_reg`` runs at 200 MHz and is asynchronous to ``clk_core``. Setup is closed at SS, 0.63 V and 100 C, and hold at FF. The setup uncertainty is 36 ps and the hold uncertainty 8 ps, so a ``clk_core`` path has 1168.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk_core``
+     - ``clk_reg``
+     - use
+   * - func
+     - 830.08 MHz
+     - 200 MHz
+     - traffic
+   * - bist
+     - 830.08 MHz
+     - 200 MHz
+     - memory BIST, started and read through the register port
+   * - shift
+     - 100 MHz
+     - 100 MHz, in phase with ``clk_core``
+     - scan shift
+
+The top clock tree runs from ``clk_core`` at the south end, up a trunk in the spine to the die centre and through an H to the eight slice clock pins. Its insertion delay must stay within 595 ps to every flop and SRAM pin, with skew within 100 ps across both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - insertion (ps)
+     - skew (ps)
+   * - top tree, pin to slice clock pin
+     - 330
+     - 30 between slices
+   * - slice tree, clock pin to flop or SRAM pin
+     - 230
+     - 50 inside a slice
+   * - spine flops against slice flops
+     -
+     - 20
+   * - total (limit)
+     - 560 (595)
+     - 100 (100)
+
+The spine's flops hang on leaves delayed to the same 560 ps. On taps at the 330 ps level they would be clocked about 200 ps ahead of the slices' flops, twice the skew limit (review R5). The ``clk_reg`` tree is local to the register port at the north end.
+
+Slice memories
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - contents and addressing
+   * - descriptor pool
+     - fakeram_256x64
+     - 2
+     - 512 descriptors, bank on index bit 8, address index bits 7:0
+   * - link nodes
+     - fakeram7_256x32
+     - 4
+     - 1,024 nodes, bank on node bits 9:8, address node bits 7:0
+   * - queue state
+     - fakeregfile_128x64, two-port, bit mask
+     - 2
+     - 256 queues, bank on queue bit 0, address queue bits 7:1
+   * - remaining copies
+     - fakeregfile_64x64, two-port, byte mask
+     - 1
+     - one byte per descriptor, word index bits 8:3, byte index bits 2:0
+   * - accept and drop counts
+     - fakeram_256x64
+     - 1
+     - one word per queue
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - pool
+     - 23:0, 34:24, 37:35, 39:38
+     - buffer pointer, length, traffic class, drop precedence (63:40 unused)
+   * - link node
+     - 9:0, 18:10, 21:19, 29:22
+     - next node, descriptor index, group number, group bits (31:30 unused)
+   * - queue state
+     - 9:0, 19:10, 40:20, 50:41
+     - head (10), tail (10), byte occupancy (21), copy count (10), 63:51 unused
+   * - remaining copies
+     - one byte
+     - copies of the descriptor still queued or being admitted (0 to 6)
+   * - count
+     - 31:0, 63:32
+     - accepted copies, dropped copies
+
+The widths follow from the sizes. A queue holds at most the 768 free nodes, so the copy count needs 10 bits. Its occupancy is at most 768 x 2,047 = 1,572,096 bytes, which fits in 21 bits. The descriptor index takes 9 bits for the 512 descriptors that ``DESC_ENTRIES`` sets. The parameter accepts 256 to 1,024 entries with one pool bank per 256, and 512 is the value built.
+
+Every queue owns a dummy tail node, so an enqueue is one link write. The copy is written into the queue's tail node, which is pointed at a newly allocated node, and the new node becomes the tail. A queue is empty when head equals tail. After reset the initialization walk sets queue q to head = tail = node q with occupancy and copy count 0, and clears the count words. Nodes 256 to 1,023 are then free. The descriptor and node free lists are bitmaps in flip-flops, and a find-first-set allocator holds the next free index ready one slot ahead.
+
+Slot and phases
+---------------
+
+A slice works in slots of two cycles. A phase flop toggles every cycle and starts from ``slot_phase``, which the top ties to the slice's bit 0. In one phase the enqueue pipeline owns the pool and link macros and both ports of the two-port macros, and in the other phase the dequeue pipeline owns them. The count memory belongs to the enqueue pipeline alone, which reads it in its own phase and writes it in the other, so one read-modify-write fits in every slot (review R1).
+
+Odd slices run one cycle behind even ones. The two slices of a pair therefore never present a descriptor in the same cycle, and lane r is a two-way mux of slices 2r and 2r+1 into the lane register.
+
+Enqueue
+-------
+
+The input register takes a packet and holds it until its last copy has been processed, with ``enq_ready`` low in between. Each slot takes the next non-empty group in ascending order and hashes it to a queue (the hash is in interface.rst). The descriptor is written into the pool once, in the first copy's slot, and its remaining-copy byte is set to the number of non-empty groups. The steps of one copy, counted from the enqueue-phase edge of its slot, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - enqueue step
+   * - 0
+     - queue-state and count read addresses sampled, headroom and borrow computed from the profile and threshold tables
+   * - 1
+     - queue state and count word captured, headroom and borrow registered
+   * - 2
+     - admission result drives the link write and the queue-state write (tail, occupancy, copy count), and the next copy's reads are sampled
+   * - 3
+     - the incremented count word is written
+
+Admission compares the queue's occupancy plus the length with the threshold of the queue's profile and the packet's drop precedence. In plain form that loop (adder, compare and write enables into the collar mux) takes about 1.24 ns at SS in RVT cells against 1.17 ns available (review R12). The profiles and thresholds are therefore kept in flip-flop tables, and the headroom (threshold minus length) is computed while the queue state is read. The loop that remains closes in one cycle from the registers. A copy is accepted when the borrow is clear, the forwarded occupancy is at most the headroom and a link node is free.
+
+The borrow of the subtraction is kept in a register beside the 21-bit headroom and forces a refusal. Without it a threshold below the length wraps to a headroom near 2^21 and nearly everything is accepted (review S4). The table shows the cases, all at occupancy 0.
+
+=========  ======  =========  ======  ============================
+threshold  length  headroom   borrow  result
+=========  ======  =========  ======  ============================
+1,000      1,500   2,096,652  1       refused
+1,499      1,500   2,097,151  1       refused
+1,500      1,500   0          0       accepted
+0          64      2,097,088  1       refused
+0          0       0          0       accepted (empty queue only)
+=========  ======  =========  ======  ============================
+
+A refused copy, or one that finds no free node, writes nothing to the queue and decrements the remaining-copy byte. Whole-packet refusals (empty bitmap, no free descriptor) take one slot and are released at once, as interface.rst describes. Each copy, accepted or refused, adds one to its queue's accepted or dropped count through the one incrementer.
+
+Dequeue
+-------
+
+Up to four grants per cycle are written into the slice's four-entry grant queue in lane order. A grant leaves the queue to start its dequeue at most once per slot, and the slice returns its credit at that moment. Each dequeue reads the queue state, then the head link node, then the pool and the remaining-copy byte. Each read's data is captured one cycle after its address and drives the next read's address on the dequeue's next edge. Between the capture register and the address there is functional forwarding and bank selection, and the collar adds one mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - dequeue step
+   * - 1
+     - grant captured at the south end of the spine
+   * - 2
+     - grant written into the slice's grant queue, after up to 550 um of spine wire
+   * - 3 (4 when waiting for the phase)
+     - queue-state read address sampled
+   * - 5
+     - head link-node read address sampled
+   * - 7
+     - pool and remaining-copy read addresses sampled
+   * - 8
+     - descriptor captured in the slice
+   * - 9
+     - slice output register, and queue state written back (head, occupancy, copy count)
+   * - 10
+     - lane output register, descriptor on ``deq{r}_*``
+
+That is 10 cycles from grant to descriptor, and 11 when the grant waits for its phase, against the limit of 11. The slice output register can be removed if the path from the capture register to the lane register closes, which would give one cycle of margin. A grant to an empty queue (head equals tail) returns a descriptor with the empty flag. The dequeue that takes the remaining-copy byte to zero frees the descriptor and sets the last-copy flag.
+
+Forwarding rules
+----------------
+
+Reads and writes of one queue or descriptor overlap across the two pipelines, so three rules keep every update on the newest value.
+
+1. Counts (R1). A copy that follows a copy of the same queue takes the last written count word instead of its own stale read. A refused copy writes its dropped count, so the count write enable is not the admission result.
+2. Queue state (R2). Only the dequeue writes a head and only the enqueue writes a tail, each under the bit mask. Every write of occupancy and copy count applies its own change to the newest value, forwarded from the queue-state writes still in flight. A dequeue reads at edge 3 and writes at edge 9, so writes of the last three slots can be in flight. For example, if an enqueue to queue 7 writes tail N and occupancy 128 between a dequeue's read and its write-back, the write-back leaves tail N alone, because a dequeue writes no tail, and subtracts its length from 128.
+3. Remaining copies (R3). One read-modify-write stage serves the first copy's initial write, refusals and dequeues, and every read takes the newest value in flight for its descriptor index. When descriptor 37 has copies in queues 12 and 40 that are dequeued in adjacent slots, the first writes 1 and the second reads that 1, writes 0 and carries the last-copy flag.
+
+The operation that takes the byte to zero frees the descriptor. A dequeue then sets the last-copy flag, and a refusal sends the pointer out on the release port, once per packet.
+
+Late refusal
+------------
+
+A dequeue never takes a copy of a packet whose copies are still being admitted. It returns the empty flag, leaves the queue and the remaining-copy byte unchanged, and returns its credit as usual (interface.rst, Release). A packet is in admission from its first copy until two slots after its last one, at most 16 cycles after the enqueue transfer. The dequeue finds the case by comparing the descriptor index in the head link node with that of the packet in admission, which the enqueue pipeline holds until two slots after the last copy.
+
+The rule exists because of this case (review S1). A six-group packet has copy 1 accepted and dequeued at once, so the cell builder starts reading its buffer without the last-copy flag. Copies 2 to 6 are then refused, the last refusal takes the count to zero and the pointer is released while the buffer is still in use.
+
+Register port and resets
+------------------------
+
+The register port is a four-phase request and acknowledge in ``clk_reg`` (interface.rst, Register port). The request crosses into ``clk_core`` through a two-flop synchronizer, with address and data held stable and qualified by it. The core captures address and data when it takes the request, performs the access on the register bus and raises a done level, which crosses back. The ``clk_reg`` side then raises ``reg_ack`` from its own flop, holds it until ``reg_req`` falls and withdraws the request to the core, so that an acknowledged access is never repeated. The core holds a busy level from taking a request until it has seen the request fall, and the ``clk_reg`` side takes a new request only when the crossed busy level is low (review R4). Address bits 15:12 select the spine or a slice, and the spine passes a slice access down the register bus as a one-cycle request. A read of the count memory waits for the next enqueue slot.
+
+Each reset is synchronized in its own domain and then used synchronously. No port accepts a transfer while the logic behind it is in reset.
+
+* A core reset alone clears the queues, free lists, grant queues, credits, drop-cause counters and BIST results, returns the threshold and profile tables to their reset values and starts the initialization walk of 256 cycles. During the reset and the walk ``enq_ready`` is low, grants are ignored, no credit is returned and no register access completes. At the end of its walk each slice returns four credits, one per slot. An access the core had taken but not finished is taken again after the reset and performed once more. It was not acknowledged before, so the master sees one acknowledge. The acknowledge of an access that was already acknowledged is held by the ``clk_reg`` flop, so it is neither dropped early nor repeated.
+* A register port reset alone drops ``reg_ack`` and any request not yet acknowledged. The core side is not reset. The busy synchronizer resets to busy, so no new request is taken until the core has finished the dropped one and seen its request fall. A request in the first ``clk_reg`` cycle after the reset is acknowledged with its own data.
+
+The walk waits while ``bist_mode`` is high, with ``enq_ready`` and the credits held, because the collars would otherwise discard its writes (review R8). Register accesses are held only during the reset and while the walk actually runs. BIST can therefore be started and read with ``bist_mode`` high from power-up (review S2).
+
+BIST
+----
+
+Each slice has a BIST engine that tests its ten macros at once at ``clk_core``, and all slices run together. It runs March C- with solid backgrounds on all ten macros, on both ports of the two-port macros and with full masks. A masked-write pass on the three masked macros (both queue-state banks and the remaining copies) follows. It writes inverted data with every other mask bit disabled, first the even bits and then the odd ones, and checks that the disabled bits kept their value. March C- alone writes only full masks, so a mask bit stuck enabled would pass it (review S3).
+
+March C- takes 10 operations per word, and the masked pass 4 per word of the 128-word macros. A run therefore takes 10 x 256 + 4 x 128 = 3,072 cycles plus a few for control, about 3,100 cycles or 3.7 us.
+
+Every macro input passes through a collar, one 2:1 mux between the functional and BIST inputs selected by ``bist_mode``. Read data goes straight to the functional capture register, which the BIST comparator reads. The collar thus adds at most one gate level on functional inputs and nothing on read data beyond the capture register (review R11). BIST starts on a write of BIST_CTRL in bist mode and reports per macro in the slice's BIST_RESULT registers. The spine drives ``bist_done`` when every slice has finished and ``bist_fail`` when any slice failed. A BIST run destroys the memories' contents, so a core reset must follow before functional use.
+
+Scan
+----
+
+Scan flip-flops replace every flop after the floorplan, and the chains are stitched by location after global placement. Each slice has eight chains balanced within one flop, on its ports ``scan_in[7:0]`` and ``scan_out[7:0]``, and the chains are identical in both orientations. The top's own flops form four balanced chains. Top scan bit 8s+k is chain k of slice s, and bits 64 to 67 are the top chains. A lockup latch separates the two clock domains where a chain crosses them. ``scan_mode`` holds the clock gates open and makes the resets controllable from their pins. In shift mode both clocks run at 100 MHz in phase.
+
+Throughput
+----------
+
+A slice takes one enqueue copy and one dequeue per slot, 830.08 / 2 = 415 M/s of each. The requirement is 200 Gb/s of minimum-size Ethernet per pipe, plus one copy in three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+   * - bits per 64-byte packet on the wire, (64 + 20) bytes x 8
+     - 672
+   * - packet rate, 200e9 / 672
+     - 297.6 M/s
+   * - slots per packet when one packet in three has two groups
+     - 4/3
+   * - packet rate of a slice, 415 / (4/3)
+     - 311 M/s, at least 298
+
+Four grant lanes at 830 MHz carry 3,320 M/s, which is one grant per slot for each of the eight slices. A credit spends about six cycles in its loop, so four credits allow about 0.67 grants per cycle against the 0.5 that one dequeue per slot needs (review R6).
+
+Sizes and margins
+-----------------
+
+Slice area
+~~~~~~~~~~
+
+==================  ===========  =====  ==========
+macro               size (um)    count  area (um2)
+==================  ===========  =====  ==========
+fakeram_256x64      16.72 x 42   3      2,106.7
+fakeram7_256x32     8.36 x 42    4      1,404.5
+fakeregfile_128x64  8.36 x 33.6  2      561.8
+fakeregfile_64x64   8.36 x 28    1      234.1
+total                            10     4,307
+==================  ===========  =====  ==========
+
+The logic of about 22,000 cells is estimated at 2,900 um2. At 53% utilization (cells and macros over the core) the core is (4,307 + 2,900) / 0.53 = 13,600 um2. The columns are 33.44 um wide in all and the logic needs 45 to 50 um, which with channels and halos gives about 92 um. The tallest column (137.2 um) with its halos needs about 150 um. The top then takes 2 x 92 + 36 = 220 um across and 4 x 150 + 3 x 12 = 636 um, about 640 um, in height. The review found a 140 um slice too short for the halos (R9).
+
+Cells, power and voltage thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ====================  ===============
+part                   requirements (cells)  plan (cells)
+=====================  ====================  ===============
+slice, each of eight   22,000                22,000
+spine                  15,000                about 5,000
+block                  191,000               about 181,000
+=====================  ====================  ===============
+
+The spine's own units (repeaters, lane registers, the register port, BIST and reset control) need nearer 5,000 cells than the 15,000 of the requirements (review R10).
+
+.. note::
+
+   These counts are estimates to be corrected after the first synthesis. The measured counts of both levels are recorded in runs/, and no logic is added to reach a size.
+
+Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells. The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are those of its neighbours. The inside figure is what is left of the period after the outside budget and the 36 ps uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top ports
+     - outside (ps)
+     - inside (ps)
+   * - enqueue and release (abutting pipes)
+     - 540
+     - 629
+   * - grants and credits (distant scheduler)
+     - 660
+     - 509
+   * - descriptor lanes (abutting cell builders)
+     - 480
+     - 689
+   * - register port, against ``clk_reg``
+     - 2,000
+     - 2,964
+   * - test and status pins, func and bist (50%)
+     - 602
+     - 567
+   * - every pin in shift (10 ns)
+     - 3,000
+     - 6,964
+
+The slice budgets follow from these. The enqueue and release pins of a slice abut the top's own pins, so the slice keeps the top's 540 ps and adds about 40 ps for the top's buffer and wire. The other slice pins connect to a spine register across up to 550 um of spine wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ports
+     - outside (ps)
+     - made up of
+     - inside (ps)
+   * - ``enq_*``, ``rel_*``
+     - 580
+     - 540 at the top pin, 40 top buffer and wire
+     - 589
+   * - grants, credit, descriptor, register bus, BIST, reset
+     - 500
+     - 60 spine flop clock-to-output, 400 repeated wire at SS, 40 decode
+     - 669
+   * - scan, in shift
+     - 3,000
+     - the top's figure
+     - 6,964
+
+Figures
+-------
+
+The workload run of the top's testbench prints these figures from the steady part of the run, at the bench's clock period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure line
+     - meaning
+     - goal
+   * - ``FIGURE slice_enqueue_mops N``
+     - the lowest slice's copy enqueues per microsecond
+     - at least 415
+   * - ``FIGURE slice_dequeue_mops N``
+     - the lowest slice's dequeues per microsecond
+     - at least 415
+   * - ``FIGURE slice_packet_mops N``
+     - the lowest slice's packets per microsecond, one packet in three with two groups
+     - at least 298
+   * - ``FIGURE dequeue_latency_cycles N``
+     - the longest grant-to-descriptor latency of a grant that found its grant queue empty
+     - at most 11
+
+The project's own scripts measure what the sign-off command does not: utilization, channel widths and pin sides (floorplan check), insertion delay, skew and timing across both levels (flat-timing script), the SLVT share, the collar gate levels (collar script), the scan flush through all 68 chains, the four-state reset simulation and the BIST fault test. The results are kept in runs/.
