@@ -114,7 +114,7 @@ Neither touches a queue or the per-queue counts.
 Per-queue counts
 ~~~~~~~~~~~~~~~~
 
-Each copy increments exactly one of its queue's two 32-bit counts: ACCEPTED when accepted, DROPPED when refused by the threshold or for want of a link node. Refusals by the threshold also increment the THRESHOLD counter, and refusals for want of a node the NO_NODE counter. The counts wrap.
+Each copy increments exactly one of its queue's two 32-bit counts: ACCEPTED when accepted, DROPPED when refused by the threshold or for want of a link node. Refusals by the threshold also increment the THRESHOLD counter, and refusals for want of a node the NO_NODE counter. A copy that fails both conditions counts as a threshold refusal. The counts wrap.
 
 Release (one port per slice)
 ----------------------------
