@@ -1,0 +1,127 @@
+# Tool commands for the make targets: gatesyn (synthesis), laypnr (layout, through
+# OpenROAD-flow-scripts) and eqcheck (equivalence)
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= /usr/local/bin/laypnr
+EQCHECK  ?= eqcheck
+
+ASAP7_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_NAMES = fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
+SLOW_CELL_LIBS = $(foreach vt,L R SL,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(ASAP7_LIBS)/$(name).lib)
+
+# ---------------------------------------------------------------- slice synthesis
+
+SLICE_SYNTH   = $(SLICE_BUILD)/synth
+SLICE_NETLIST = $(SLICE_SYNTH)/qm_slice.v
+
+# gatesyn warns (SDC-002) and goes on where a constraint fails or matches nothing; the
+# flow stops there instead.
+$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+	@mkdir -p $(SLICE_SYNTH)
+	FLOW_HOME=$(FLOW_HOME) $(GATESYN) --run-record $(SLICE_SYNTH)/run.json tools/synth.tcl \
+	  qm_slice constraints/slice/flow.sdc $(SLICE_SYNTH) $(THREADS) $(SLICE_RTL) \
+	  > $(SLICE_SYNTH)/synth.log 2>&1 || (tail -20 $(SLICE_SYNTH)/synth.log; exit 1)
+	@if grep -E 'SDC-00[0-9]' $(SLICE_SYNTH)/synth.log; then echo "synthesis: constraint faults"; rm -f $@; exit 1; fi
+	@grep -E 'FLOW-040' $(SLICE_SYNTH)/synth.log; cat $(SLICE_SYNTH)/summary.txt
+
+# ---------------------------------------------------------------- slice layout
+
+SLICE_WORK    = $(abspath $(SLICE_BUILD))
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/qm_slice/base
+SLICE_LOGS    = $(SLICE_WORK)/logs/asap7/qm_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/qm_slice/base
+SLICE_ORFS    = $(MAKE) --no-print-directory -C $(SLICE_WORK) -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(abspath flow/slice/config.mk) WORK_HOME=$(SLICE_WORK) \
+                OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+SLICE_CONFIG  = flow/slice/config.mk
+
+# One DEF beside each saved database.
+slice_def = ODB=$(SLICE_RESULTS)/$(1).odb DEF=$(SLICE_RESULTS)/$(1).def \
+            $(LAYPNR) -exit -no_splash flow/slice/write_def.tcl > $(SLICE_LOGS)/$(1).def.log 2>&1
+
+# Any message of the timer while the constraints are read (a name that matches nothing, a
+# command that fails) stops the flow. The stages read the committed SDC through a one-line
+# wrapper, because the copy that write_sdc makes loses every set_timing_derate.
+SLICE_FLOW_SDC = $(SLICE_RESULTS)/1_2_yosys.sdc
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_CONFIG)
+	@mkdir -p $(SLICE_RESULTS) $(SLICE_LOGS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	echo "source $(abspath constraints/slice/flow.sdc)" > $(SLICE_FLOW_SDC)
+	$(SLICE_ORFS) do-1_synth
+	cp $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/1_synth.sdc
+	@if sed -n '/^read_sdc/,/^source .*setRC/p' $(SLICE_LOGS)/1_synth.log | grep -E 'WARNING|ERROR'; then \
+	  echo "layout: constraint faults"; rm -f $@; exit 1; fi
+
+$(SLICE_RESULTS)/2_1_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb flow/slice/pins.tcl flow/slice/scan_swap.tcl
+	$(SLICE_ORFS) do-2_1_floorplan
+	cp $(SLICE_FLOW_SDC) $(SLICE_RESULTS)/2_1_floorplan.sdc
+	$(call slice_def,2_1_floorplan)
+
+$(SLICE_RESULTS)/2_2_floorplan_macro.odb: $(SLICE_RESULTS)/2_1_floorplan.odb flow/slice/macros.tcl flow/slice/macro_check.tcl
+	$(SLICE_ORFS) do-2_2_floorplan_macro
+	$(call slice_def,2_2_floorplan_macro)
+
+$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb: $(SLICE_RESULTS)/2_2_floorplan_macro.odb
+	$(SLICE_ORFS) do-2_3_floorplan_tapcell
+	$(call slice_def,2_3_floorplan_tapcell)
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb flow/slice/pdn.tcl flow/slice/grid_check.tcl
+	$(SLICE_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call slice_def,2_4_floorplan_pdn)
+	cp $(SLICE_RESULTS)/2_4_floorplan_pdn.def $(SLICE_RESULTS)/2_floorplan.def
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan_stitch.tcl
+	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call slice_def,3_3_place_gp)
+
+$(SLICE_RESULTS)/3_4_place_resized.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_ORFS) do-3_4_place_resized
+	$(call slice_def,3_4_place_resized)
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_4_place_resized.odb flow/slice/place_check.tcl flow/slice/grid_check.tcl flow/slice/constraint_check.tcl
+	$(SLICE_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call slice_def,3_place)
+	@grep -E 'Placed timing|Threshold mix' $(SLICE_LOGS)/3_5_place_dp.log
+
+$(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/3_place.odb
+	cp $(SLICE_RESULTS)/3_place.def $@
+
+# ---------------------------------------------------------------- slice equivalence
+
+# eqcheck refuses paths through symbolic links and inputs in its working folder, so it
+# runs in the real folder with its inputs one level below. Scan is held off (scan_en = 0)
+# and the scan outputs are taken off both sides.
+SLICE_EQ = $(SLICE_BUILD)/equiv
+
+$(SLICE_EQ)/passed: $(SLICE_RESULTS)/3_place.odb $(SLICE_RTL) tools/eqcheck_slice.yaml
+	rm -rf $(SLICE_EQ) && mkdir -p $(SLICE_EQ)/in
+	ODB=$(SLICE_RESULTS)/3_place.odb NETLIST=$(SLICE_EQ)/in/placed.v \
+	  $(LAYPNR) -exit -no_splash flow/slice/check_netlist.tcl > $(SLICE_EQ)/netlist.log 2>&1 \
+	  || (tail -20 $(SLICE_EQ)/netlist.log; exit 1)
+	$(GATESYN) ref --top qm_slice $(foreach lib,$(SLOW_CELL_LIBS) $(SRAM_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(SLICE_EQ)/in/reference.v --findings $(SLICE_EQ)/in/findings.txt \
+	  $(SLICE_RTL) > $(SLICE_EQ)/reference.log 2>&1 || (tail -20 $(SLICE_EQ)/reference.log; exit 1)
+	cp -r $(SLICE_SYNTH)/stages $(SLICE_EQ)/in/stages
+	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_CELL_LIBS) $(SRAM_LIBS),"$(lib)",)|; s|,\]|]|' \
+	  -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_slice.yaml > $(SLICE_EQ)/job.yaml
+	cd $$(realpath $(SLICE_EQ)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
+	@tail -1 $(SLICE_EQ)/eqcheck.log
+	touch $@
+
+# ---------------------------------------------------------------- slice views for the top
+
+# One session a corner, since with several corners loaded the fast view takes the slow
+# clock-to-output. These views come from the placed slice with ideal clocks, so they serve
+# the top's early work only.
+SLICE_VIEWS = $(SLICE_BUILD)/views
+
+$(SLICE_VIEWS)/qm_slice.lef: $(SLICE_RESULTS)/3_place.odb
+	@mkdir -p $(SLICE_VIEWS)
+	for corner in slow:SS typ:TT fast:FF; do \
+	  $(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=$${corner%%:*} do-generate_abstract \
+	    > $(SLICE_LOGS)/views_$${corner%%:*}.log 2>&1 || { tail -20 $(SLICE_LOGS)/views_$${corner%%:*}.log; exit 1; }; \
+	  cp $(SLICE_RESULTS)/qm_slice_$${corner%%:*}.lib $(SLICE_VIEWS)/qm_slice_$${corner##*:}.lib; \
+	done
+	cp $(SLICE_RESULTS)/qm_slice.lef $@
