@@ -1,0 +1,14 @@
+# qm_slice, scan shift at 100 MHz
+
+set core_period 10000
+set enqueue_delay 3000
+set spine_delay 3000
+set test_delay 3000
+source [file join [file dirname [info script]] clock.sdc]
+
+# Every scan flop takes its scan input in this mode.
+set_case_analysis 1 [get_ports scan_en]
+# Scan mode holds the clock gates open.
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] ports.sdc]

@@ -1,0 +1,37 @@
+{
+  "top": "qm_top",
+  "files": [
+    "rtl/common/qm_pkg.sv",
+    "rtl/common/qm_sync.sv",
+    "rtl/common/qm_reset_sync.sv",
+    "rtl/common/qm_clock_gate.sv",
+    "rtl/mem/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.2047, "target_ns": 1.2047},
+    {"port": "clk_reg", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "qm_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/qm_ref_model.sv",
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_64x64", "qm_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/top/func.sdc"]},
+  "goal": {"figure": "bench_slice_packet_mops", "claimed": null},
+  "lineage": {"kind": "own", "documents": [
+    "Design and Implementation of a Multicast Input-Buffered ATM Switch for the iPOINT Testbed",
+    "VHDL Design of an ATM Switch"
+  ]}
+}

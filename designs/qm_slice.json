@@ -1,0 +1,38 @@
+{
+  "top": "qm_slice",
+  "files": [
+    "rtl/common/qm_pkg.sv",
+    "rtl/common/qm_clock_gate.sv",
+    "rtl/mem/*.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.2047, "target_ns": 1.2047}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "qm_tb",
+    "files": [
+      "rtl/common/qm_sync.sv",
+      "rtl/common/qm_reset_sync.sv",
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
+    "instance": "dut.u_slice0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/qm_ref_model.sv",
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/slice/config.mk", "sdc": ["constraints/slice/func.sdc"]},
+  "goal": {"figure": "bench_slice_packet_mops", "claimed": null},
+  "lineage": {"kind": "own", "documents": [
+    "Design and Implementation of a Multicast Input-Buffered ATM Switch for the iPOINT Testbed",
+    "VHDL Design of an ATM Switch"
+  ]}
+}

@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+"""Scan chains of a gate-level netlist, traced from scan_in to scan_out, for the scan flush bench."""
+
+import argparse
+import sys
+
+import netlist_graph
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--netlist', action='append', required=True)
+    parser.add_argument('--liberty', nargs='+', required=True)
+    parser.add_argument('--top', required=True)
+    parser.add_argument('--scan-in', default='scan_in')
+    parser.add_argument('--scan-out', default='scan_out')
+    parser.add_argument('--through', default='u_slice{s}.scan_in[{k}]:8',
+                        help='block pin that chain s*N+k must pass, where such a block exists, and N')
+    parser.add_argument('--chains', required=True, help='SystemVerilog include written with the chain table')
+    parser.add_argument('--report', required=True)
+    return parser.parse_args()
+
+
+class ChainTracer:
+    def __init__(self, modules, cells, scan_in, scan_out):
+        self.modules = modules
+        self.cells = cells
+        self.scan_in = scan_in
+        self.scan_out = scan_out
+        self.netlists = {}
+        self.chains = {}
+
+    def netlist(self, name):
+        if name not in self.netlists:
+            self.netlists[name] = netlist_graph.Netlist(self.modules[name], self.cells, self.modules)
+        return self.netlists[name]
+
+    def stage_inversion(self, cell):
+        """Whether a scan flop or lockup latch inverts its scan data, from its Liberty function."""
+        inputs = {pin: 0 for pin in cell.inputs}
+        outputs = []
+        for value in (0, 1):
+            if cell.storage == 'ff':
+                inputs.update({'SE': 1, 'SI': value})
+            else:
+                inputs.update({'D': value})
+            state = netlist_graph.evaluate_function(cell.next_state, inputs)
+            states = {cell.state_names[0]: state}
+            if len(cell.state_names) > 1:
+                states[cell.state_names[1]] = 1 - state
+            output = cell.outputs[0]
+            outputs.append(netlist_graph.evaluate_function(cell.function[output], states))
+        if outputs == [0, 1]:
+            return False
+        if outputs == [1, 0]:
+            return True
+        raise ValueError('%s passes no scan data' % cell.name)
+
+    def next_stage(self, netlist, net, chain_name):
+        """The one scan stage a net reaches through buffers and inverters, with their inversion."""
+        found = []
+        pending = [(net, False)]
+        seen = set()
+        while pending:
+            current, inverted = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for load in netlist.loads.get(current, []):
+                if load[0] == 'port':
+                    if netlist_graph.pin_base(load[1]) == self.scan_out:
+                        found.append(('out', load[1], inverted))
+                    continue
+                instance, pin = load
+                type_name = netlist.instances[instance].type
+                if type_name in self.modules:
+                    if netlist_graph.pin_base(pin) == self.scan_in:
+                        found.append(('module', (instance, pin), inverted))
+                    continue
+                cell = netlist.cell(instance)
+                kind = cell.single_input_function() if cell else None
+                if kind:
+                    pending.append((netlist.output_net(instance), inverted ^ (kind == 'inverter')))
+                elif cell is not None and cell.storage == 'ff' and pin == 'SI':
+                    found.append(('flop', instance, inverted))
+                elif cell is not None and cell.storage == 'latch' and pin == 'D':
+                    found.append(('latch', instance, inverted))
+        if not found:
+            raise ValueError('%s: the chain ends at net %s, which reaches no scan stage' % (chain_name, net))
+        if len(found) > 1:
+            raise ValueError('%s: net %s branches to %d scan stages: %s' % (
+                chain_name, net, len(found), ', '.join(str(item[1]) for item in found[:6])))
+        return found[0]
+
+    def trace(self, module_name, chain):
+        """Flops and inversion of one chain of a module, from scan_in[chain] to its scan_out."""
+        key = (module_name, chain)
+        if key in self.chains:
+            return self.chains[key]
+        netlist = self.netlist(module_name)
+        chain_name = '%s %s[%d]' % (module_name, self.scan_in, chain)
+        net = netlist.net('%s[%d]' % (self.scan_in, chain))
+        flops = 0
+        latches = 0
+        inverted = False
+        visited = set()
+        through = []
+        while True:
+            kind, where, repeater_inversion = self.next_stage(netlist, net, chain_name)
+            inverted ^= repeater_inversion
+            if kind == 'out':
+                break
+            if where in visited:
+                raise ValueError('%s: loop at %s' % (chain_name, where))
+            visited.add(where)
+            if kind == 'module':
+                instance, pin = where
+                type_name = netlist.instances[instance].type
+                index = int(pin.split('[')[1].rstrip(']')) if '[' in pin else 0
+                inner = self.trace(type_name, index)
+                through.append('%s.%s' % (instance, pin))
+                flops += inner['flops']
+                latches += inner['latches']
+                inverted ^= inner['inverted']
+                out_pin = pin.replace(self.scan_in, self.scan_out, 1)
+                net = netlist.connected(instance, out_pin)
+                if net is None:
+                    raise ValueError('%s: %s.%s is open' % (chain_name, instance, out_pin))
+                continue
+            cell = netlist.cell(where)
+            inverted ^= self.stage_inversion(cell)
+            if kind == 'flop':
+                flops += 1
+            else:
+                latches += 1
+            net = netlist.output_net(where)
+        end = where
+        expected_end = '%s[%d]' % (self.scan_out, chain)
+        if end != expected_end:
+            raise ValueError('%s ends at %s, not at %s' % (chain_name, end, expected_end))
+        self.chains[key] = {'flops': flops, 'latches': latches, 'inverted': inverted, 'through': through}
+        return self.chains[key]
+
+    def scan_flops(self, module_name):
+        """Number of scan flops in a module and below it."""
+        total = 0
+        for instance in self.modules[module_name].instances:
+            if instance.type in self.modules:
+                total += self.scan_flops(instance.type)
+            else:
+                cell = self.cells.get(instance.type)
+                if cell is not None and cell.storage == 'ff' and 'SI' in cell.direction:
+                    total += 1
+        return total
+
+
+def main():
+    arguments = parse_arguments()
+    sys.setrecursionlimit(100000)
+    cells = netlist_graph.read_liberty(arguments.liberty)
+    modules = netlist_graph.read_verilog(arguments.netlist)
+    if arguments.top not in modules:
+        sys.exit('netlist_scan_chains: no module %s' % arguments.top)
+    top = modules[arguments.top]
+    for port in (arguments.scan_in, arguments.scan_out):
+        if port not in top.ports:
+            sys.exit('netlist_scan_chains: %s has no port %s' % (arguments.top, port))
+    width = len(top.bits(arguments.scan_in))
+    if len(top.bits(arguments.scan_out)) != width:
+        sys.exit('netlist_scan_chains: %s and %s differ in width' % (arguments.scan_in, arguments.scan_out))
+
+    tracer = ChainTracer(modules, cells, arguments.scan_in, arguments.scan_out)
+    chains = []
+    problems = []
+    for chain in range(width):
+        try:
+            chains.append(tracer.trace(arguments.top, chain))
+        except ValueError as problem:
+            problems.append(str(problem))
+            chains.append(None)
+    pattern, _, group = arguments.through.rpartition(':')
+    names = set(instance.name for instance in top.instances)
+    for index, chain in enumerate(chains):
+        if chain is None or not pattern:
+            continue
+        expected = pattern.format(s=index // int(group), k=index % int(group))
+        wanted = [expected] if expected.split('.')[0] in names else []
+        if chain['through'] != wanted:
+            problems.append('chain %d passes %s, not %s' % (index, ' '.join(chain['through']) or 'no block',
+                                                            ' '.join(wanted) or 'no block'))
+    chained = sum(chain['flops'] for chain in chains if chain)
+    total = tracer.scan_flops(arguments.top)
+    if not problems and chained != total:
+        problems.append('%d scan flops, but %d on the chains' % (total, chained))
+
+    lines = ['chain  flops  latches  inverts  through']
+    for index, chain in enumerate(chains):
+        if chain:
+            lines.append('%5d  %5d  %7d  %7s  %s' % (index, chain['flops'], chain['latches'],
+                                                 'yes' if chain['inverted'] else 'no', ' '.join(chain['through'])))
+        else:
+            lines.append('%5d  broken' % index)
+    lengths = [chain['flops'] for chain in chains if chain]
+    lines.append('%d chains, %d of %d scan flops chained, lengths %d to %d' % (
+        width, chained, total, min(lengths, default=0), max(lengths, default=0)))
+    lines += ['ERROR ' + problem for problem in problems]
+    with open(arguments.report, 'w') as report:
+        report.write('\n'.join(lines) + '\n')
+    print('\n'.join(lines[-1 - len(problems):]))
+    if problems:
+        return 1
+
+    # Each lockup latch is transparent while the clock is low, so it adds no shift cycle.
+    with open(arguments.chains, 'w') as include:
+        include.write('// Scan chains of %s, written by netlist_scan_chains.py\n' % arguments.top)
+        include.write('localparam int CHAINS = %d;\n' % width)
+        include.write("localparam int LENGTH [CHAINS] = '{%s};\n" % ', '.join(str(chain['flops']) for chain in chains))
+        include.write("localparam bit INVERTS [CHAINS] = '{%s};\n" % ', '.join(
+            "1'b1" if chain['inverted'] else "1'b0" for chain in chains))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,68 @@
+include = "signoff/qm_slice.limits.toml"
+design = "designs/qm_slice.json"
+
+[files]
+synth = "build/slice/synth/qm_slice.v"
+def = "build/slice/final/qm_slice.def"
+gds = "build/slice/final/qm_slice.gds"
+
+# modes: functional, memory BIST at clk_core, scan shift at 100 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/slice/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/slice/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice/shift.sdc"]
+
+# slice port budgets, derived from the top's budgets and the spine wire (specification, Slice port budgets)
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["enq_*", "rel_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.58]
+output_ns = [0.0, 0.58]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# memories, with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/fakeregfile_64x64.sv"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
