@@ -1,5 +1,5 @@
-# Netlist simulation with Poppy: four-state, every register starting unknown, kit cell models
-# with their specify blocks off (zero delay)
+# Netlist simulation with Poppy, in four states from an unknown start, with the specify blocks
+# of the kit's cell models off
 
 POPPY ?= poppy
 

@@ -19,6 +19,9 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x
 set_thread_count $threads
 
 # design
+# The SRAM wrappers stay modules of their own, so that each collar stays one 2:1 mux in front
+# of its macro pin and no functional logic is merged into it.
+set_keep_hierarchy qm_sram_256x64 qm_sram_256x32 qm_regfile_128x64 qm_regfile_64x64
 read_rtl -top $top {*}$rtl_files
 
 # Registers keep their names and polarity, and constant or equal ones stay, so that the
