@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """BIST collar depth on every SRAM macro pin of a gate-level netlist."""
 
+import re
 import argparse
 import fnmatch
 import sys
@@ -229,7 +230,7 @@ class CollarCheck:
                     pending.append(netlist.output_net(load_instance))
                 elif cell is not None and cell.storage == 'ff' and load_pin == 'D':
                     flops.append(load_instance)
-                    if not load_instance.startswith(wrapper + '.rdata_q'):
+                    if not re.match(re.escape(wrapper) + r'[./]rdata_q', load_instance):
                         findings.append('captured by %s, not by %s.rdata_q' % (load_instance, wrapper))
                 else:
                     findings.append('drives %s %s pin %s' % (netlist.instances[load_instance].type, load_instance, load_pin))
@@ -264,7 +265,7 @@ def main():
     failing = []
     failures = 0
     for macro in macros:
-        wrapper = macro.rsplit('.', 1)[0] if '.' in macro else macro
+        wrapper = re.split(r'[./](?=[^./]*$)', macro)[0]
         cell = netlist.cell(macro)
         levels = Counter()
         input_pins = 0
