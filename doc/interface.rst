@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - register port reset, active low, asynchronous at the pin
 
-Each reset passes through a two-flop synchronizer in its own domain and is then used synchronously, so the logic behind it is in reset from the second edge of its clock after the pin falls until the second edge after the pin rises. A reset therefore needs its clock running.
+Each reset passes through a two-flop synchronizer in its own domain and is then used synchronously. The register port's logic samples the synchronized reset at the third edge of ``clk_reg`` after its pin changes. The core reset passes one more flop on its way up the spine, so the spine and slices sample it at the fourth edge of ``clk_core`` after the pin changes. Registered outputs show their reset values from that edge on, and leave them from the same edge after the pin rises. A reset therefore needs its clock running.
 
 Every port that accepts a transfer refuses it while the logic behind it is in reset. ``enq_ready`` is low, grants are ignored and no credit is returned during a core reset, and ``reg_ack`` stays low during a register port reset.
 
@@ -78,7 +78,7 @@ Enqueue (one port per slice)
    * - 87:40
      - destination bitmap; fanout group g (0 to 5) is bits 8g+47 to 8g+40 of the word
 
-A transfer happens at a rising edge where valid and ready are both high. ``enq_ready`` falls after each transfer and stays low until the packet's last copy has been processed, so a slice holds one packet at a time. It is also low for one slot while a register read of the count memory uses the enqueue slot, during reset and the walk, and while ``bist_mode`` is high.
+A transfer happens at a rising edge where valid and ready are both high. The input register holds one packet until its last copy moves on to admission, one copy per slot. ``enq_ready`` is high when the register is empty, or when its packet's last copy moves on at the next edge, so a transfer can coincide with that move. It is low while the held packet still has a copy to move after the next edge. It is also low for one slot while a register read of the count memory uses the enqueue slot, during reset and the walk, and while ``bist_mode`` is high.
 
 Copies
 ~~~~~~
