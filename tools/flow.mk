@@ -72,7 +72,7 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb flo
 	$(call slice_def,2_4_floorplan_pdn)
 	cp $(SLICE_RESULTS)/2_4_floorplan_pdn.def $(SLICE_RESULTS)/2_floorplan.def
 
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan_stitch.tcl
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan_stitch.tcl flow/slice/port_buffers.tcl
 	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call slice_def,3_3_place_gp)
 
@@ -87,6 +87,49 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_4_place_resized.odb flow/slice/
 
 $(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/3_place.odb
 	cp $(SLICE_RESULTS)/3_place.def $@
+
+# ---------------------------------------------------------------- slice clock tree and routing
+
+# From the tree on, each stage reads the constraints with the tree marked as built, so that
+# the port budgets count from the mean clock arrival.
+slice_tree_sdc = printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath constraints/slice/flow.sdc) \
+                 > $(SLICE_RESULTS)/$(1).sdc
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/slice/route.mk flow/slice/clock_prepare.tcl flow/slice/clock_repair.tcl
+	$(SLICE_ORFS) do-4_1_cts do-4_cts
+	$(call slice_tree_sdc,4_cts)
+	$(call slice_def,4_cts)
+	@grep -E 'SRAM clock pins|Register tree|Tree timing' $(SLICE_LOGS)/4_1_cts.log
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/slice/route_check.tcl
+	$(SLICE_ORFS) do-5_1_grt
+	$(call slice_tree_sdc,5_1_grt)
+	$(call slice_def,5_1_grt)
+	@grep -E 'Global route timing' $(SLICE_LOGS)/5_1_grt.log
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb flow/slice/route_repair.tcl
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call slice_def,5_2_route)
+	$(call slice_def,5_route)
+	@grep -E 'Route repair|Number of violations' $(SLICE_LOGS)/5_2_route.log | tail -2
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb flow/slice/final_check.tcl
+	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call slice_def,6_1_fill)
+	@grep -E 'Routed timing' $(SLICE_LOGS)/6_report.log
+
+# The final report writes 6_final.def beside its database.
+SLICE_FINAL = $(SLICE_BUILD)/final
+
+$(SLICE_FINAL)/qm_slice.def: $(SLICE_RESULTS)/6_final.odb
+	@mkdir -p $(SLICE_FINAL)
+	cp $(SLICE_RESULTS)/6_final.def $@
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_FINAL)/qm_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_FINAL)/qm_slice.spef
+
+$(SLICE_FINAL)/qm_slice.gds: $(SLICE_FINAL)/qm_slice.def
+	$(SLICE_ORFS) do-gds > $(SLICE_LOGS)/6_gds.log 2>&1 || (tail -20 $(SLICE_LOGS)/6_gds.log; exit 1)
+	cp $(SLICE_RESULTS)/6_final.gds $@
 
 # ---------------------------------------------------------------- slice equivalence
 
@@ -113,15 +156,18 @@ $(SLICE_EQ)/passed: $(SLICE_RESULTS)/3_place.odb $(SLICE_RTL) tools/eqcheck_slic
 # ---------------------------------------------------------------- slice views for the top
 
 # One session a corner, since with several corners loaded the fast view takes the slow
-# clock-to-output. These views come from the placed slice with ideal clocks, so they serve
-# the top's early work only.
+# clock-to-output. The views are timed without the port drivers of the constraints, which
+# write_timing_model would count into every arc.
 SLICE_VIEWS = $(SLICE_BUILD)/views
 
-$(SLICE_VIEWS)/qm_slice.lef: $(SLICE_RESULTS)/3_place.odb
-	@mkdir -p $(SLICE_VIEWS)
+$(SLICE_VIEWS)/qm_slice.lef: $(SLICE_FINAL)/qm_slice.def $(SLICE_FINAL)/qm_slice.gds flow/slice/views.tcl $(SLICE_SDC)
+	mkdir -p $(SLICE_VIEWS)/sdc
+	cp constraints/slice/*.sdc $(SLICE_VIEWS)/sdc
+	sed -i '/set_driving_cell/d' $(SLICE_VIEWS)/sdc/clock.sdc
 	for corner in slow:SS typ:TT fast:FF; do \
-	  $(SLICE_ORFS) ABSTRACT_SOURCE=3_place CORNERS=$${corner%%:*} do-generate_abstract \
-	    > $(SLICE_LOGS)/views_$${corner%%:*}.log 2>&1 || { tail -20 $(SLICE_LOGS)/views_$${corner%%:*}.log; exit 1; }; \
-	  cp $(SLICE_RESULTS)/qm_slice_$${corner%%:*}.lib $(SLICE_VIEWS)/qm_slice_$${corner##*:}.lib; \
+	  $(SLICE_ORFS) RUN_SCRIPT=$(abspath flow/slice/views.tcl) RUN_LOG_NAME_STEM=views_$${corner%%:*} \
+	    VIEW_CORNER=$${corner%%:*} VIEW_NAME=$${corner##*:} VIEW_SDC=$(abspath $(SLICE_VIEWS))/sdc/flow.sdc \
+	    VIEW_DIR=$(abspath $(SLICE_VIEWS)) run > /dev/null 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/views_$${corner%%:*}.log; exit 1; }; \
 	done
-	cp $(SLICE_RESULTS)/qm_slice.lef $@
+	cp $(SLICE_FINAL)/qm_slice.gds $(SLICE_FINAL)/qm_slice.v $(SLICE_FINAL)/qm_slice.spef $(SLICE_VIEWS)
