@@ -19,6 +19,7 @@ SLICE_SDC   = $(wildcard constraints/slice/*.sdc)
 include tools/flow.mk
 
 .PHONY: synth-slice floorplan-slice place-slice equiv-slice check-floorplan early-slice picture-slice views-slice
+.PHONY: cts-slice grt-slice route-slice final-slice gds-slice signoff-slice
 
 synth-slice: $(SLICE_NETLIST)
 
@@ -35,7 +36,22 @@ check-floorplan: $(SLICE_BUILD)/placed.def
 early-slice: $(SLICE_BUILD)/placed.def
 	signoff run signoff/qm_slice.toml --early $(SLICE_BUILD)/placed.def
 
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+
+grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
+
+route-slice: $(SLICE_RESULTS)/5_route.odb
+
+final-slice: $(SLICE_FINAL)/qm_slice.def
+	DEF=$(SLICE_FINAL)/qm_slice.def IMAGE=$(SLICE_BUILD)/reports/final.png FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/slice/picture.tcl > $(SLICE_LOGS)/final_picture.log 2>&1
+
+gds-slice: $(SLICE_FINAL)/qm_slice.gds
+
 views-slice: $(SLICE_VIEWS)/qm_slice.lef
+
+signoff-slice: $(SLICE_FINAL)/qm_slice.def $(SLICE_FINAL)/qm_slice.gds
+	signoff run signoff/qm_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/qm_slice_full
 
 picture-slice: $(SLICE_BUILD)/placed.def
 	DEF=$(SLICE_BUILD)/placed.def IMAGE=$(SLICE_BUILD)/reports/place.png FLOW_HOME=$(FLOW_HOME) \
@@ -44,3 +60,28 @@ picture-slice: $(SLICE_BUILD)/placed.def
 # ---------------------------------------------------------------- top
 
 include flow/top/top.mk
+
+# ---------------------------------------------------------------- checks
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci rtl-top rtl-slice bist-unit
+
+# what every landing must pass
+CI_TARGETS = rtl-top rtl-slice bist-unit place-slice equiv-slice check-floorplan early-slice early-top
+
+# The top is synthesized against the committed slice views, since CI does not route the slice.
+ci:
+	scripts/run_checks.sh THREADS=8 SLICE_VIEWS=views $(CI_TARGETS)
+
+early-top: synth-top
+
+rtl-top:
+	signoff run signoff/qm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtl_top
+
+rtl-slice:
+	signoff run signoff/qm_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtl_slice
+
+bist-unit:
+	BUILD_DIR=$(BUILD)/bist tests/bist/run.sh
+include tests/netlist/netlist.mk

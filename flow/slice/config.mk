@@ -53,3 +53,6 @@ export POST_PDN_TCL    = $(DESIGN_DIR)/grid_check.tcl
 export PLACE_DENSITY   = 0.62
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_check.tcl
+
+# clock tree, routing and finishing
+include $(dir $(DESIGN_CONFIG))route.mk

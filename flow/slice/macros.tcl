@@ -2,8 +2,8 @@
 # Three columns, pins (west edge, M4) facing the logic. The outer column holds the 256x64
 # pool and count memories, the middle one three link banks, and the inner one the last link
 # bank and the two-port memories that the dequeue reads first. Each column is centred in the
-# core height, its macros stacked without gaps. Positions follow from the macro sizes and the
-# channel and halo widths below.
+# core height, its macros stacked two M4 tracks apart. Positions follow from the macro sizes and
+# the channel and halo widths below.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,6 +15,10 @@ set channel 5.4
 set pin_keepout 2.16
 set site_width 0.054
 set pin_pitch 0.048
+
+# The lowest pins of an SRAM lie 0.048 um above its edge, and the M4 obstruction of the SRAM
+# below needs 0.072 um to their wires (wide-metal spacing), so stacked macros keep a gap.
+set stack_gap 0.096
 
 set columns {
   {*u_pool0* *u_pool1* *u_counts*}
@@ -50,6 +54,7 @@ foreach column $columns {
     set column_width [expr {max($column_width, [$master getWidth] / double($dbu))}]
     set column_height [expr {$column_height + [$master getHeight] / double($dbu)}]
   }
+  set column_height [expr {$column_height + ([llength $insts] - 1) * $stack_gap}]
 
   set x [snap_down [expr {$right - $column_width}] $site_width]
   set core_low [expr {[$core yMin] / double($dbu)}]
@@ -70,7 +75,7 @@ foreach column $columns {
     $inst setOrient R0
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $stack_gap}]
     incr placed
   }
   set right [expr {$x - $channel}]

@@ -96,3 +96,5 @@ for {set k 0} {$k < $chain_count} {incr k} {
   [$block findBTerm "scan_out\[$k\]"] connect $previous
   puts "Scan chain $k: $length flops"
 }
+
+source [file join [file dirname [info script]] port_buffers.tcl]

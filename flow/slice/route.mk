@@ -1,0 +1,30 @@
+# qm_slice settings after placement, by stage
+
+# clock tree
+# The tree is built of the strongest buffers in LVT, to keep the insertion delay within the
+# slice's 230 ps share. The SRAM clock pins come off the clock before the tree and go onto the
+# register tree after it.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_prepare.tcl
+export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
+
+# timing repair after the tree
+# The port budgets count from the mean clock arrival, so repair waits until the tree is built
+# and the constraints are read again (clock_repair.tcl). The stages after placement no longer
+# see SDC_FILE, so the path goes under a name of its own. Scan paths between the gated and
+# free branches of the tree lose about 10 ps of hold from the estimate to the extracted
+# layout, and the top reads hold inside a block a few ps worse than the block does, so hold
+# is repaired to 25 ps.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC_FILE         = $(DESIGN_DIR)/../../constraints/slice/flow.sdc
+export HOLD_SLACK_MARGIN      = 25
+export SETUP_SLACK_MARGIN     = 0
+
+# routing
+export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/route_check.tcl
+export POST_DETAIL_ROUTE_TCL  = $(DESIGN_DIR)/route_repair.tcl
+
+# final report and GDS
+# The fakeregfile macros have no layout either, so the GDS merge accepts every fake macro.
+export POST_FINAL_REPORT_TCL  = $(DESIGN_DIR)/final_check.tcl
+export GDS_ALLOW_EMPTY        = fake.*
