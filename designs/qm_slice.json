@@ -8,9 +8,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.2047, "target_ns": 1.2047}
+    {
+      "port": "clk_core",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "qm_tb",
     "files": [
@@ -23,16 +31,44 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=same_queue",
+      "+test=multicast",
+      "+test=grants",
+      "+test=admission",
+      "+test=exhaustion",
+      "+test=reg_reset",
+      "+test=core_reset",
+      "+test=bist",
+      "+test=bist_fault +mem_fault=3,u_link2,17,5",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/qm_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/slice/config.mk", "sdc": ["constraints/slice/func.sdc"]},
-  "goal": {"figure": "bench_slice_packet_mops", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Design and Implementation of a Multicast Input-Buffered ATM Switch for the iPOINT Testbed",
-    "VHDL Design of an ATM Switch"
-  ]}
+  "flow": {
+    "config": "flow/slice/config.mk",
+    "sdc": [
+      "constraints/slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_slice_packet_mops",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design and Implementation of a Multicast Input-Buffered ATM Switch for the iPOINT Testbed",
+      "VHDL Design of an ATM Switch"
+    ]
+  }
 }
