@@ -85,3 +85,4 @@ rtl-slice:
 bist-unit:
 	BUILD_DIR=$(BUILD)/bist tests/bist/run.sh
 include tests/netlist/netlist.mk
+include flow/flat/flat.mk

@@ -1,0 +1,96 @@
+# Flat timing of qm_top with its eight slices, and the clock insertion and
+# skew report across both levels
+
+FLOW_HOME ?= /opt/orfs/flow
+FLAT_THREADS ?= 4
+include tools/flat_timing.mk
+
+FLAT_BUILD ?= build/flat
+FLAT_TOP ?= qm_top
+FLAT_SLICES ?= $(addprefix u_slice,0 1 2 3 4 5 6 7)
+FLAT_MODES ?= func bist shift
+FLAT_CORNERS ?= SS FF
+FLAT_CLOCK_MODE ?= func
+FLAT_CLOCK_CORNERS ?= SS TT FF
+FLAT_PATHS ?= 10
+
+# Tie cells and a few port nets carry no parasitics at either level. Many
+# more drivers without them mean a SPEF that does not fit its netlist.
+FLAT_UNANNOTATED_LIMIT ?= 100
+
+# limits of the specification, in ps
+FLAT_INSERTION_LIMIT ?= 595
+FLAT_SKEW_LIMIT ?= 100
+
+# Each level is read from its sign-off run where there is one, else from the
+# flow's routed outputs.
+FLAT_SLICE_SIGNOFF ?= build/signoff/qm_slice_full
+FLAT_TOP_SIGNOFF ?= build/signoff/qm_top_full
+FLAT_SLICE_NETLIST ?= $(firstword $(wildcard $(FLAT_SLICE_SIGNOFF)/layout/final.v) build/slice/final/qm_slice.v)
+FLAT_TOP_NETLIST ?= $(firstword $(wildcard $(FLAT_TOP_SIGNOFF)/layout/final.v) build/top/final/qm_top.v)
+FLAT_SLICE_SPEF ?= build/slice/final/qm_slice.spef
+FLAT_TOP_SPEF ?= build/top/final/qm_top.spef
+flat_slice_spef = $(firstword $(wildcard $(FLAT_SLICE_SIGNOFF)/parasitics/$(1).spef) $(FLAT_SLICE_SPEF))
+flat_top_spef = $(firstword $(wildcard $(FLAT_TOP_SIGNOFF)/parasitics/$(1).spef) $(FLAT_TOP_SPEF))
+
+FLAT_SDC_DIR ?= constraints/top
+
+# libraries of each corner
+FLAT_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_LIB = $(FLAT_BUILD)/lib
+FLAT_VTS = R L SL
+FLAT_SRAMS = fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
+flat_libs = $(foreach vt,$(FLAT_VTS), \
+              $(foreach family,AO OA SIMPLE,$(FLAT_NLDM)/asap7sc7p5t_$(family)_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+              $(FLAT_NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+              $(FLAT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) \
+            $(foreach name,$(FLAT_SRAMS),$(FLAT_NLDM)/$(name).lib)
+
+# OpenSTA passes no clock edge through a clock gate whose ENA or SE is held
+# at 1, because of the condition on the gate's clock arc, and leaves the
+# registers behind it unclocked. The run-time copies drop that condition.
+$(FLAT_LIB)/%.lib: $(FLAT_NLDM)/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+# one session for each mode and corner
+FLAT_SESSIONS = $(sort $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner))) \
+                       $(foreach corner,$(FLAT_CLOCK_CORNERS),$(FLAT_CLOCK_MODE)_$(corner)))
+
+# A session is redone when its input files change, and also when other
+# files are named, which may be older than its last result.
+.PHONY: flat-force
+
+define flat_session
+$(FLAT_BUILD)/$(1)_$(2)/inputs.txt: flat-force
+	@mkdir -p $$(@D)
+	@echo $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) $(call flat_slice_spef,$(2)) $(call flat_top_spef,$(2)) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(FLAT_BUILD)/$(1)_$(2)/result.tsv: $(FLAT_BUILD)/$(1)_$(2)/inputs.txt $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) \
+    $(call flat_slice_spef,$(2)) $(call flat_top_spef,$(2)) $(call flat_libs,$(2)) $(wildcard $(FLAT_SDC_DIR)/*.sdc) \
+    flow/flat/session.tcl
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	FLAT_TOP=$(FLAT_TOP) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call flat_libs,$(2))" \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_SLICE_SPEF=$(call flat_slice_spef,$(2)) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
+	FLAT_SLICES="$(FLAT_SLICES)" FLAT_SDC=$(FLAT_SDC_DIR)/$(1).sdc FLAT_OUT=$$(@D) FLAT_PATHS=$(FLAT_PATHS) \
+	  $(FLAT_TIMER) flow/flat/session.tcl > $$(@D)/session.log 2>&1 \
+	  || { grep -E '^Error' $$(@D)/session.log || tail -5 $$(@D)/session.log; exit 1; }
+	@tail -n 1 $$(@D)/session.log
+endef
+$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
+
+.PHONY: flat-timing clock-report
+
+# Each session takes FLAT_THREADS, so they run one at a time under make -j too.
+.NOTPARALLEL: flat-timing clock-report
+
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(session)/result.tsv)
+	tclsh flow/flat/summary.tcl $(FLAT_BUILD) "$(FLAT_MODES)" "$(FLAT_CORNERS)" "$(FLAT_SESSIONS)" \
+	  $(FLAT_UNANNOTATED_LIMIT)
+
+clock-report: $(foreach corner,$(FLAT_CLOCK_CORNERS),$(FLAT_BUILD)/$(FLAT_CLOCK_MODE)_$(corner)/result.tsv)
+	tclsh flow/flat/clock_report.tcl $(FLAT_BUILD) $(FLAT_CLOCK_MODE) "$(FLAT_CLOCK_CORNERS)" \
+	  $(FLAT_INSERTION_LIMIT) $(FLAT_SKEW_LIMIT)

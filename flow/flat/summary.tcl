@@ -1,0 +1,113 @@
+# Summary of the flat sessions: slack by mode and corner, worst by crossing
+# usage: tclsh summary.tcl BUILD MODES CORNERS SESSIONS UNANNOTATED_LIMIT
+
+lassign $argv build modes corners sessions unannotated_limit
+
+proc read_table {file} {
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  return [lmap line $lines { split $line \t }]
+}
+
+proc ps {value} { format %.1f $value }
+
+set judged {}
+foreach session $sessions {
+  lassign [split $session _] mode corner
+  if {$mode in $modes && $corner in $corners} { lappend judged $session }
+}
+set missing {}
+set rows {}
+set failed {}
+set versions {}
+foreach session $sessions {
+  set file $build/$session/result.tsv
+  if {![file readable $file]} {
+    lappend missing $file
+    continue
+  }
+  lassign [read_table $file] head values
+  set result [dict create {*}[concat {*}[lmap key $head value $values { list $key $value }]]]
+  dict with result {
+    # Netlists are the same file at every corner; SPEFs may differ by corner.
+    dict set versions [lrange $inputs 0 5] $session
+    if {$unannotated > $unannotated_limit} {
+      set verdict "FAIL (parasitics)"
+    } elseif {$session ni $judged} {
+      set verdict "not judged"
+    } elseif {$setup_wns < 0 || $hold_wns < 0} {
+      set verdict FAIL
+    } else {
+      set verdict pass
+    }
+    if {[string match FAIL* $verdict]} { lappend failed $session }
+    lappend rows [list $mode $corner [ps $setup_wns] [ps $setup_tns] $setup_fails [ps $hold_wns] [ps $hold_tns] \
+      $hold_fails $unannotated [format %.0f $seconds] $verdict]
+  }
+}
+
+# worst slack by crossing over the judged sessions
+set worst {}
+foreach session $judged {
+  set file $build/$session/crossings.tsv
+  if {![file readable $file]} {
+    lappend missing $file
+    continue
+  }
+  foreach row [read_table $file] {
+    lassign $row side kind slack from to
+    set key [list $side $kind]
+    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list $slack $session $from $to]
+    }
+  }
+}
+
+proc table {channel head rows} {
+  set widths [lmap word $head { string length $word }]
+  foreach row $rows {
+    set widths [lmap width $widths word $row { expr {max($width, [string length $word])} }]
+  }
+  set rule [join [lmap width $widths { string repeat = $width }] "  "]
+  set format [join [lmap width $widths { string cat %- $width s }] "  "]
+  puts $channel $rule
+  puts $channel [string trimright [format $format {*}$head]]
+  puts $channel $rule
+  foreach row $rows { puts $channel [string trimright [format $format {*}$row]] }
+  puts $channel $rule
+}
+
+set channel [open $build/summary.txt w]
+puts $channel "Flat timing of the top with every slice copy (ps)\n"
+table $channel {mode corner "setup WNS" "setup TNS" ends "hold WNS" "hold TNS" ends unannotated seconds verdict} $rows
+puts $channel "\nWorst path by crossing, over the modes at [join $corners { and }]. A crossing that is not listed has no path\namong the 20,000 worst of its clock.\n"
+set crossing_rows {}
+foreach side {max min} {
+  dict for {key found} $worst {
+    if {[lindex $key 0] ne $side} continue
+    lassign $found slack session from to
+    lappend crossing_rows [list [expr {$side eq "max" ? "setup" : "hold"}] [lindex $key 1] [ps $slack] $session $from $to]
+  }
+}
+table $channel {check crossing slack session from to} $crossing_rows
+puts $channel "\nPaths: $build/MODE_CORNER/setup.rpt and hold.rpt. At most $unannotated_limit drivers may lack parasitics."
+if {[llength $missing]} { puts $channel "\nMissing: [join $missing {, }]" }
+close $channel
+
+set channel [open $build/summary.txt]
+puts [read $channel]
+close $channel
+if {[llength $missing]} {
+  puts "flat timing: missing results"
+  exit 1
+}
+if {[dict size $versions] > 1} {
+  puts "flat timing: the sessions read different netlists, so rerun them all"
+  exit 1
+}
+if {[llength $failed]} {
+  puts "flat timing: FAIL in [join $failed {, }]"
+  exit 1
+}
+puts "flat timing: pass"
