@@ -1,5 +1,6 @@
-# Tools of the top-level flow: gatesyn synthesizes, laypnr runs the stock
-# flow's layout steps
+# Tools of the top-level flow: gatesyn synthesizes, laypnr runs the stock flow's layout
+# steps and writes each saved database as DEF
 
 TOP_SYNTHESIZE = gatesyn tools/top_synth.tcl
-TOP_LAYOUT_TOOL = OPENROAD_EXE=/usr/local/bin/laypnr
+TOP_LAYOUT = /usr/local/bin/laypnr
+TOP_LAYOUT_TOOL = OPENROAD_EXE=$(TOP_LAYOUT)
