@@ -70,14 +70,30 @@ SIGNOFF_JOBS ?= 8
 # what every landing must pass
 CI_TARGETS = rtl-top rtl-slice bist-unit place-slice equiv-slice check-floorplan early-slice early-top
 
-# The top is synthesized against the committed slice views, since CI does not route the slice.
+# CI does not route the slice, so the top is synthesized and checked against views of the
+# placed slice.
 ci:
-	scripts/run_checks.sh THREADS=8 SLICE_VIEWS=views $(CI_TARGETS)
+	scripts/run_checks.sh THREADS=8 SLICE_VIEWS=$(SLICE_PLACED_VIEWS) $(CI_TARGETS)
+
+SLICE_PLACED_VIEWS = $(SLICE_BUILD)/views_placed
+
+$(SLICE_PLACED_VIEWS)/qm_slice_SS.lib: $(SLICE_RESULTS)/3_place.odb flow/slice/views.tcl $(SLICE_SDC)
+	mkdir -p $(@D)/sdc
+	cp constraints/slice/*.sdc $(@D)/sdc
+	sed -i '/set_driving_cell/d' $(@D)/sdc/clock.sdc
+	for corner in slow:SS typ:TT fast:FF; do \
+	  $(SLICE_ORFS) RUN_SCRIPT=$(abspath flow/slice/views.tcl) RUN_LOG_NAME_STEM=views_placed_$${corner%%:*} \
+	    VIEW_CORNER=$${corner%%:*} VIEW_NAME=$${corner##*:} VIEW_SDC=$(abspath $(@D))/sdc/flow.sdc \
+	    VIEW_DIR=$(abspath $(@D)) VIEW_DB=$(SLICE_RESULTS)/3_place.odb run > /dev/null 2>&1 \
+	    || { tail -20 $(SLICE_LOGS)/views_placed_$${corner%%:*}.log; exit 1; }; \
+	done
+
+$(SLICE_PLACED_VIEWS)/qm_slice.lef: $(SLICE_PLACED_VIEWS)/qm_slice_SS.lib
 
 early-top: synth-top
 
 rtl-top:
-	signoff run signoff/qm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtl_top
+	signoff run signoff/qm_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtl_top
 
 rtl-slice:
 	signoff run signoff/qm_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtl_slice

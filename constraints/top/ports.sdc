@@ -41,21 +41,15 @@ set test_out [get_ports {bist_done bist_fail scan_out[*]}]
 set_output_delay {*}$core -max [expr {$core_period / 2}] $test_out
 set_output_delay {*}$core -min 0 $test_out
 
-# Scan data moves only while shifting. Here the scan enable holds every scan
-# input of the chains deselected, and the scan outputs show flops that nothing
-# outside reads, so no path through these pins is timed in this mode.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan data moves only while shifting. The slices' timing views carry their scan pins'
+# arcs without the scan enable that selects them, and inside every slice that enable is
+# scan_en, held low in this mode, so the slice scan pins are not timed here. The top's own
+# chains are timed, because their flops keep the enable in their arcs.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_pins {u_slice*/scan_in[*]}]
+set_false_path -through [get_pins {u_slice*/scan_out[*]}] -to [get_ports {scan_out[*]}]
 
 # resets, synchronized in their own domain
 set_input_delay {*}$core -max [expr {$core_period / 2}] [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 set_input_delay {*}$reg -max [expr {$reg_period / 2}] [get_ports rst_reg_n]
 set_input_delay {*}$reg -min 0 [get_ports rst_reg_n]
-
-# The core reset pin reaches the slice reset pins without a register only
-# through the scan-mode bypass of the reset tree, which scan_mode holds off
-# here. Synthesis builds that mux with a consensus term that case analysis
-# cannot close, so we cut the bypass by hand. The path into the synchronizer
-# stays timed.
-set_false_path -from [get_ports rst_core_n] -to [get_pins {u_slice*/rst_n}]

@@ -4,10 +4,17 @@ set corner $::env(VIEW_CORNER)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+# The placed database serves the top's early checks where the slice is not routed.
+if {[info exists ::env(VIEW_DB)]} {
+  read_db $::env(VIEW_DB)
+} else {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {![info exists ::env(VIEW_DB)]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 set_propagated_clock [all_clocks]
 
 # The top adds its own latency up to the slice clock pin.

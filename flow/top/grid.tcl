@@ -15,10 +15,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # over the slices
 # M7 straps cross the whole die and take the slices' M6 straps, and the M8
-# and M9 mesh feeds them from the supply bumps above.
+# and M9 mesh feeds them from the supply bumps above. The M8 and M9 straps are
+# as wide as the kit allows (2 um), one of each net every 10.8 um. At 1.6 um
+# every 21.6 um the drop was 2.3% of the supply on VSS, over the top's share.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 10.8 -offset 5.4
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -31,5 +33,8 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # slice supply pins, the M6 straps under M7
-define_pdn_grid -name slices -macro -cells qm_slice -voltage_domains CORE
+# The rows' halo beside the slices, given to this grid too, keeps the top's M6 straps about
+# a micron clear of the slices' side edges. Without it they ran to 0.1 um from the outer
+# edge, and the wires leaving the slices' M6 pins there had no room to turn down to M5.
+define_pdn_grid -name slices -macro -cells qm_slice -voltage_domains CORE -halo {0.54 0 0.54 0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

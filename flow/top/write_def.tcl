@@ -1,0 +1,3 @@
+# DEF of a saved database
+read_db $::env(ODB)
+write_def $::env(DEF)

@@ -1,0 +1,98 @@
+Runs
+====
+
+One row per run that decided something. Slack in ps at SS for setup and at FF for hold; overflow is the global router's at the end of its rounds; DRC counts the router's markers, then the sign-off deck's. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - 01_slice_first_synthesis
+     - slice
+     - placement, planned outline
+     - +43.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,102 synthesized
+   * - 02_slice_placed
+     - slice
+     - placement, 108.0 x 148.5 um
+     - +51.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,297 synthesized
+   * - 08_slice_equivalence_inconclusive
+     - slice
+     - placement, equivalence undecided
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+   * - 03_top_first_placement
+     - top
+     - placement, slice views without tree
+     - +128.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - spine only, not read
+   * - 04_slice_clock_tree_and_global_route
+     - slice
+     - global route
+     - +42.8
+     - 0
+     - +15.0
+     - 2 edges, free tracks
+     - not run
+     - not read
+   * - 05_slice_routing_faults_at_the_macros
+     - slice
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 5, 6, then 0
+     - not read
+   * - 06_slice_first_full_signoff
+     - slice
+     - sign-off
+     - +42.8
+     - 0
+     - +4.8
+     - 0
+     - 0 / 0
+     - not read
+   * - 07_slice_routed_slice_signoff
+     - slice
+     - sign-off
+     - +49.7
+     - 0
+     - +13.7
+     - 0
+     - 0 / 0
+     - 3,959
+   * - 09_bench_coverage_mutants
+     - top RTL
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
