@@ -29,7 +29,7 @@ The Makefile builds these views from a clean checkout into build/.
 Placement
 ---------
 
-The block is a tall rectangle of about 220 um by 640 um. Each ingress pipe abuts the outer edge of its slice, so pipe i sits on the west side for even i and on the east side for odd i, with slices 0 and 1 at the south end. The scheduler, the cell builders and the ``clk_core`` source connect at the south end of the spine. The register master and the test pins connect at the north end. The block uses all layers from M1 to M9, with signals up to M7 and its own power mesh on M8 and M9.
+The block is a tall rectangle of 258.5 um by 628.8 um. Each ingress pipe abuts the outer edge of its slice, so pipe i sits on the west side for even i and on the east side for odd i, with slices 0 and 1 at the south end. The scheduler, the cell builders and the ``clk_core`` source connect at the south end of the spine. The register master and the test pins connect at the north end. The block uses all layers from M1 to M9, with signals up to M7 and its own power mesh on M8 and M9.
 
 Clocks and resets
 -----------------

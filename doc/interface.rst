@@ -34,7 +34,7 @@ Core reset alone
 
 A core reset clears every queue, both free lists, the grant queues, the credit counters, the drop-cause counters, the BIST results, the threshold table (to its reset value) and the queue profiles. Descriptors in flight are lost and no release is sent for them. After the reset each slice runs an initialization walk of 256 cycles, which writes every queue's head, tail, occupancy and copy count and clears every accepted and dropped count. During the walk ``enq_ready`` stays low, grants are ignored and slice register accesses wait. When its walk ends, each slice raises ``enq_ready`` and returns four credits on ``gnt_credit``, one per slot. The scheduler must take its credits to zero whenever it asserts ``rst_core_n``.
 
-A register access that the core had taken but not finished when the core reset came is taken again after the reset and performed once more. It was never acknowledged, so the master sees exactly one acknowledge. An access that was already acknowledged is never repeated.
+The core takes no register request for the first 16 cycles after its reset, so that an acknowledge already on its way to the register side withdraws its request first. A register access that the core had taken but not finished when the core reset came is taken again after the reset and performed once more. It was never acknowledged, so the master sees exactly one acknowledge. An access that was already acknowledged is never repeated.
 
 The walk waits while ``bist_mode`` is high. Register accesses are held only during the reset itself and while a walk is actually running, so BIST can be started and its results read with ``bist_mode`` high from power-up.
 

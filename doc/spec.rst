@@ -35,12 +35,12 @@ In its own orientation the slice has its outer edge east and its spine edge west
      - 8.36
      - 137.2
 
-Logic fills the 45 to 50 um between the inner column and the spine edge. Enqueue and release pins are on the outer edge and reach the logic over the macros on M5 and M6. Grant, descriptor, register, BIST, scan, clock and reset pins are on the spine edge, with the clock pin at mid-height. The first outline is about 92 um by 150 um and will be fixed after the first synthesis. The slice routes M1 to M6 and its supply pins are its M6 straps.
+Logic fills the 58 um between the inner column and the spine edge. Enqueue and release pins are on the outer edge and reach the logic over the macros on M5 and M6. Grant, descriptor, register, BIST, scan, clock and reset pins are on the spine edge, with the clock pin at mid-height. The outline is 108.0 um by 148.5 um, fixed after the first synthesis (see Cells, power and voltage thresholds). The slice routes M1 to M6 and its supply pins are its M6 straps.
 
 Top
 ~~~
 
-The top is a tall rectangle of about 220 um by 640 um. The slices stand in four rows, row 0 at the south end. In row r, slice 2r is on the west and slice 2r+1 on the east. The west slices are mirrored (MY) so that their outer edge faces west, and all eight share one abstract. The spine is a strip about 36 um wide down the middle, and the plain channels between rows are at most 12 um. The top routes up to M7 over the slices, and M8 and M9 carry power.
+The top is a tall rectangle of 258.5 um by 628.8 um. The slices stand in four rows, row 0 at the south end. In row r, slice 2r is on the west and slice 2r+1 on the east. The west slices are mirrored (MY) so that their outer edge faces west, and all eight share one abstract. The spine is a strip about 36 um wide down the middle, and the plain channels between rows are 10.86 um, within the 12 um limit. The top routes up to M7 over the slices, and M8 and M9 carry power.
 
 .. list-table::
    :header-rows: 1
@@ -311,24 +311,20 @@ fakeregfile_64x64   8.36 x 28    1      234.1
 total                            10     4,307
 ==================  ===========  =====  ==========
 
-The logic of about 22,000 cells is estimated at 2,900 um2. At 53% utilization (cells and macros over the core) the core is (4,307 + 2,900) / 0.53 = 13,600 um2. The columns are 33.44 um wide in all and the logic needs 45 to 50 um, which with channels and halos gives about 92 um. The tallest column (137.2 um) with its halos needs about 150 um. The top then takes 2 x 92 + 36 = 220 um across and 4 x 150 + 3 x 12 = 636 um, about 640 um, in height. The review found a 140 um slice too short for the halos (R9).
+The logic of about 22,000 cells was estimated at 2,900 um2, which at 53% utilization (cells and macros over the core) gave a core of (4,307 + 2,900) / 0.53 = 13,600 um2 and a first outline of about 92 x 150 um. The first synthesis gave 3,100 um2 of cells, and scan flops, port buffers and repair grew that to about 3,800 um2 once placed, so the outline is now 108.0 x 148.5 um (core 105.84 x 146.34 um). That holds 53% and keeps every channel within 12 um, with the tallest column (137.2 um) and its halos inside the height. The top then takes 2 x 108 + 36 um plus a strip of rows for the pipe buffers on each outer edge, 258.5 um across, and 628.8 um in height with 10.86 um channels between the rows. The review found a 140 um slice too short for the halos (R9).
 
 Cells, power and voltage thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====================  ====================  ===============
-part                   requirements (cells)  plan (cells)
-=====================  ====================  ===============
-slice, each of eight   22,000                22,000
-spine                  15,000                about 5,000
-block                  191,000               about 181,000
-=====================  ====================  ===============
+=====================  ====================  ==============  =============
+part                   requirements (cells)  synthesized     placed
+=====================  ====================  ==============  =============
+slice, each of eight   22,000                24,146          27,485
+spine                  15,000                1,848           6,572
+block                  191,000               195,016         226,452
+=====================  ====================  ==============  =============
 
-The spine's own units (repeaters, lane registers, the register port, BIST and reset control) need nearer 5,000 cells than the 15,000 of the requirements (review R10).
-
-.. note::
-
-   These counts are estimates to be corrected after the first synthesis. The measured counts of both levels are recorded in runs/, and no logic is added to reach a size.
+The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000. The spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000, and placement adds mostly repeaters on the spine wires and port buffers (review R10). That estimate is corrected here, and no logic is added to reach a size. The counts and the choice of pool size are recorded in runs/.
 
 Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells. The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
 
