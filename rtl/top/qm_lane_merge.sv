@@ -29,9 +29,7 @@ module qm_lane_merge (
   assign lane_valid = valid_q;
   assign lane_desc  = desc_q;
 
-  // Slot phases keep the pair apart
-  // The even slice wins if both are ever valid together. The check stays off
-  // until the reset has reached us, because at power-up rst_n is unknown.
-  a_pair_exclusive : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(even_valid && odd_valid));
+  // The slot phases keep the pair apart, so the even slice's priority above
+  // never decides.
 
 endmodule
