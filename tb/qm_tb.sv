@@ -293,6 +293,7 @@ module qm_tb;
   int empty_descriptors_seen = 0;
   int releases_seen = 0;
   int credits_full_at = 0;
+  int core_rise = 0;
 
   // random test
   int pool [SLICES][16];
@@ -1118,6 +1119,9 @@ module qm_tb;
     end
     grant_mode = GRANTS_NONE;
     wait_idle(2000, {what, " after drain"});
+    for (int s = 0; s < SLICES; s++) begin
+      tokens[s].delete();
+    end
   endtask
 
   task automatic offer(int s, packet_t packet, int not_before);
@@ -1196,6 +1200,7 @@ module qm_tb;
     ready_low_until = walk_expected ? rise + CORE_RESET_EDGES + WALK_CYCLES - 6 : 1 << 30;
     settle();
     rst_core_n = 1'b1;
+    core_rise = rise;
     $display("core reset: pin low in cycles %0d to %0d", fall, rise - 1);
   endtask
 
@@ -1210,18 +1215,24 @@ module qm_tb;
     bist_mode = bist_at_start;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
-    core_quiet_from = 5;
-    reg_quiet_from = 4;
-    repeat (5) @(posedge clk_core);
+    core_quiet_from = CORE_RESET_EDGES;
+    reg_quiet_from = REG_RESET_EDGES;
+
+    // outputs are judged only once the reset has reached the flops
+    repeat (CORE_RESET_EDGES + 2) @(posedge clk_core);
     checking = 1'b1;
-    reg_checking = 1'b1;
-    repeat (40) @(posedge clk_core);
+    repeat (40) begin
+      @(posedge clk_core);
+      if (reg_cycle > REG_RESET_EDGES + 1) begin
+        reg_checking = 1'b1;
+      end
+    end
     @(posedge clk_reg);
-    reg_quiet_until = reg_cycle + 2;
+    reg_quiet_until = reg_cycle + REG_RESET_EDGES;
     settle();
     rst_reg_n = 1'b1;
     @(posedge clk_core);
-    core_quiet_until = cycle + 2;
+    core_quiet_until = cycle + CORE_RESET_EDGES;
     ready_low_until = bist_at_start ? 1 << 30 : cycle + 1 + CORE_RESET_EDGES + WALK_CYCLES - 6;
     settle();
     rst_core_n = 1'b1;
@@ -2115,7 +2126,6 @@ module qm_tb;
   task automatic test_core_reset();
     logic [31:0] data;
     realtime acked_at;
-    int rise;
     int queues [$];
 
     start_functional();
@@ -2143,7 +2153,6 @@ module qm_tb;
         end
       end
     join
-    rise = cycle;
 
     // the scheduler and pipes hold off until the walk has ended, so that the
     // credits and free counts can be checked whole
@@ -2160,7 +2169,7 @@ module qm_tb;
     end
     check_reg(slice_address(4, REG_FREE_NODES), 32'd768, "FREE_NODES after core reset");
     wait_walk("core reset in traffic");
-    $display("core reset: the last credit came back %0d cycles after the pin rose", credits_full_at - rise);
+    $display("core reset: the last credit came back %0d cycles after the pin rose", credits_full_at - core_rise);
     check_reg(spine_address(REG_INIT_DONE), 32'h0000_00ff, "INIT_DONE after core reset");
     check_reg(slice_address(1, REG_QUEUE_PROFILE + 12'h21), 32'h0, "QUEUE_PROFILE after core reset");
     check_reg(slice_address(1, REG_THRESHOLD_TABLE), 32'h001f_ffff, "THRESHOLD_TABLE after core reset");
