@@ -3,7 +3,7 @@
 # A pipe input reaches its slice through one port buffer. Its window between the slice's
 # setup and hold is a few ps wide, and the global routes' estimate put it off by more than
 # that, so the repair there could not settle it. On the extracted routes, a port buffer
-# whose path holds less than 5 ps at the fast corner, with at least 12 ps of setup at the
+# whose path holds less than 8 ps at the fast corner, with at least 12 ps of setup at the
 # slow one, goes from LVT to the slower RVT of the same size, which has the same layout
 # and needs no routing.
 define_process_corner -ext_model_index 0 X
@@ -25,8 +25,7 @@ foreach bterm [$block getBTerms] {
     set output [get_pins [$inst getName]/Y]
     set hold [get_property $output slack_min]
     set setup [get_property $output slack_max]
-    if {[string match *enq_data?44?* [$bterm getName]]} { puts "TRIMDBG [$bterm getName] [$inst getName] $master hold $hold setup $setup" }
-    if {$hold < 5.0 && $setup > 12.0} {
+    if {$hold < 8.0 && $setup > 12.0} {
       $inst swapMaster [[ord::get_db] findMaster ${base}_R]
       incr swapped
     }

@@ -99,10 +99,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/route_check.tcl
 
 route-top: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/hold_trim.tcl
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call top_def,5_route)
-	@grep -E 'Number of violations' $(TOP_LOGS)/5_2_route.log | tail -1
+	@grep -E "Hold trim|Number of violations" $(TOP_LOGS)/5_2_route.log | tail -2
 
 # final report, DEF and netlist
 TOP_FINAL = $(TOP_BUILD)/final
