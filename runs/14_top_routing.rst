@@ -51,7 +51,7 @@ closes in 15 to 20 s::
 =============================================== ========== ========== =========
 step                                            overflow   DRT left   routed WNS
 =============================================== ========== ========== =========
-slices on the cell rows                         (stopped, DRT-0073)
+slices on the cell rows                         stopped    DRT-0073   not run
 slices on 2.16 um (M4 on track)                 0          926        not run
 slices on 0.192 um (M4 and M6 on track)         0          42         not run
 and the grid's halo at the side edges           0          0          +13.4 ps

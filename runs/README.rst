@@ -96,3 +96,48 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - n/a
      - n/a
      - n/a
+   * - 11_slice_function_power_and_netlist_checks
+     - slice
+     - sign-off function, power and drop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,959
+   * - 12_flat_timing_and_clock_report
+     - both levels
+     - flat timing, routed
+     - +16.0
+     - 0
+     - +11.1
+     - n/a
+     - n/a
+     - n/a
+   * - 13_top_scan_and_clock_tree
+     - top
+     - clock tree
+     - +10.7
+     - 0
+     - +15.0
+     - not run
+     - not run
+     - not read
+   * - 14_top_routing
+     - top
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 926, 42, then 0
+     - not read
+   * - 15_top_grid_and_pipe_hold
+     - top
+     - sign-off
+     - +13.2
+     - 0
+     - +1.3
+     - 0
+     - 0 router markers
+     - not read
