@@ -1059,7 +1059,7 @@ module qm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Sequencing helpers
+  // Sequencing tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk_core);
