@@ -18,7 +18,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # and M9 mesh feeds them from the supply bumps above. The M8 and M9 straps are
 # as wide as the kit allows (2 um), one of each net every 10.8 um. At 1.6 um
 # every 21.6 um the drop was 2.3% of the supply on VSS, over the top's share.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 10.8 -offset 5.4
 
