@@ -141,3 +141,12 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - 0
      - 0 router markers
      - not read
+   * - 16_top_signoff
+     - top
+     - sign-off, SIGNOFF OPEN
+     - +32
+     - 0
+     - +10
+     - 0
+     - 0 / 0
+     - not read

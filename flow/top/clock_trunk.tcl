@@ -37,6 +37,42 @@ proc clock_buffer {name master x y input} {
   return $output
 }
 
+# The trunk's own buffers are put on a free site of their row and fixed there, and the
+# legalizer moves the spine's cells around them. Left to it, the middle buffer went 88 um
+# east into a channel, out of the crowded register bus region, and its wires with it.
+proc fix_on_row {inst} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x + $width < [$box xMin] || $x > [$box xMax]} continue
+    set site [$row getSpacing]
+    set x [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
+    set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+    for {set step 0} {$step < 40} {incr step} {
+      set low [expr {$x + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+      if {$low < [$box xMin] || $low + $width > [$box xMax]} continue
+      set free 1
+      foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] ni {FIXED FIRM LOCKED}} continue
+        set bbox [$other getBBox]
+        if {[$bbox xMin] < $low + $width && [$bbox xMax] > $low && [$bbox yMin] < [$box yMax] && [$bbox yMax] > [$box yMin]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $low [$box yMin]
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  error "no free site on a row for [$inst getName]"
+}
+
 # sinks off the clock port
 set root [[$block findBTerm clk_core] getNet]
 set slice_pins {}
@@ -90,6 +126,12 @@ foreach iterm $slice_pins {
   set row [expr {$index / 2}]
   set x [expr {$index % 2 ? $::spine_right - 1.0 : $::spine_left + 1.0}]
   $iterm connect [clock_buffer slice_$index $trunk_master $x [lindex $row_y $row] [dict get $row_nets $row]]
+}
+
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk_\d|middle|south|north|row_\d|slice_\d)$} [$inst getName]]} {
+    fix_on_row $inst
+  }
 }
 
 # The slice tree's insertion at a given slew on its clock pin (ps), midway between the early

@@ -15,10 +15,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 # over the slices
 # M7 straps cross the whole die and take the slices' M6 straps, and the M8
-# and M9 mesh feeds them from the supply bumps above. The M8 and M9 straps are
-# as wide as the kit allows (2 um), one of each net every 10.8 um. At 1.6 um
-# every 21.6 um the drop was 2.3% of the supply on VSS, over the top's share.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+# and M9 mesh feeds them from the supply bumps above. Each slice draws about
+# 60 mW through them, so each net has an M7 strap every 5.4 um, and M8 and M9
+# straps as wide as the kit allows (2 um) every 10.8 um. With an M7 strap of
+# each net every 10.8 um, the static drop at the slices was 3% of the supply.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 10.8 -offset 5.4
 
