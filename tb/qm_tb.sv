@@ -1218,9 +1218,10 @@ module qm_tb;
     core_quiet_from = CORE_RESET_EDGES;
     reg_quiet_from = REG_RESET_EDGES;
 
-    // outputs are judged only once the reset has reached the flops
+    // outputs and the design's assertions are judged only once the reset has reached the flops
     repeat (CORE_RESET_EDGES + 2) @(posedge clk_core);
     checking = 1'b1;
+    $asserton;
     repeat (40) begin
       @(posedge clk_core);
       if (reg_cycle > REG_RESET_EDGES + 1) begin
@@ -2428,6 +2429,10 @@ module qm_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
+    // Until the reset reaches the flops, the state is random (gate-level runs) or unknown, and
+    // the design's assertions would judge it.
+    $assertoff;
+
     random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0) begin
       random_state = 32'h1;
