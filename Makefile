@@ -117,10 +117,11 @@ signoff:
 	$(MAKE) flat-timing clock-report
 
 # hand-off views: GDS, LEF, Liberty, netlists, parasitics and constraints of both levels
-handoff: views-slice gds-top
+handoff: views-slice gds-top views-top
 	mkdir -p $(BUILD)/handoff/slice $(BUILD)/handoff/top
 	cp $(SLICE_VIEWS)/qm_slice.lef $(SLICE_VIEWS)/qm_slice_*.lib $(SLICE_VIEWS)/qm_slice.v \
 	  $(SLICE_VIEWS)/qm_slice.spef $(SLICE_VIEWS)/qm_slice.gds $(BUILD)/handoff/slice
 	cp constraints/slice/*.sdc $(BUILD)/handoff/slice
 	cp $(TOP_FINAL)/qm_top.gds $(TOP_FINAL)/qm_top.def $(TOP_FINAL)/qm_top.v $(TOP_FINAL)/qm_top.spef $(BUILD)/handoff/top
+	cp $(TOP_VIEWS)/qm_top.lef $(TOP_VIEWS)/qm_top_*.lib $(BUILD)/handoff/top
 	cp constraints/top/*.sdc $(BUILD)/handoff/top

@@ -130,6 +130,25 @@ $(TOP_FINAL)/qm_top.gds: $(TOP_FINAL)/qm_top.def $(SLICE_GDS)
 
 picture-top: $(TOP_FINAL)/qm_top.def
 
+# views for chip integration: abstract and one timing model a corner, each corner in a
+# session of its own, in functional mode and without the constraints' input drivers
+TOP_VIEWS = $(TOP_BUILD)/views
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS)/qm_top.lef
+
+$(TOP_VIEWS)/qm_top.lef: $(TOP_RESULTS)/6_final.odb flow/top/views.tcl $(wildcard constraints/top/*.sdc)
+	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)/sdc
+	for file in constraints/top/*.sdc; do \
+	  sed -e '/set_driving_cell/d' -e 's|constraints/top/|$(abspath $(TOP_VIEWS))/sdc/|' $$file \
+	    > $(TOP_VIEWS)/sdc/$$(basename $$file); \
+	done
+	for corner in SS TT FF; do \
+	  $(TOP_FLOW) RUN_SCRIPT=$(abspath flow/top/views.tcl) RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(abspath $(TOP_VIEWS))/sdc/func.sdc VIEW_DIR=$(abspath $(TOP_VIEWS)) run > /dev/null 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+
 # sign-off: constraints and taps on the placed layout, or the whole run on the final one
 TOP_EARLY_INPUT ?= $(firstword $(wildcard $(TOP_BUILD)/place/qm_top.def) $(TOP_NETLIST))
 
