@@ -7,7 +7,7 @@ import re
 
 LIBERTY_LINE = re.compile(
     r'^\s*(?:(cell|pin|bus|ff|latch|statetable)\s*\(\s*"?([^")]*)"?\s*\)'
-    r'|(direction|function|clock_gating_integrated_cell|next_state|data_in|clocked_on|enable)'
+    r'|(direction|function|clock_gating_integrated_cell|next_state|data_in|clocked_on|enable|clock)'
     r'\s*:\s*"?([^";]*)"?\s*;)')
 
 
@@ -19,6 +19,7 @@ class Cell:
         self.storage = None
         self.state_names = []
         self.next_state = None
+        self.clock_pin = None
 
     @property
     def inputs(self):
@@ -128,6 +129,10 @@ def read_liberty(paths):
                     cell.storage = 'clock_gate'
                 elif attribute in ('next_state', 'data_in'):
                     cell.next_state = value
+                elif attribute in ('clocked_on', 'enable'):
+                    cell.clock_pin = value.strip().lstrip('!').strip('() ')
+                elif attribute == 'clock' and pin is not None and value.strip() == 'true':
+                    cell.clock_pin = cell.clock_pin or pin
                 elif attribute == 'direction' and pin is not None:
                     cell.direction.setdefault(pin, value.strip())
                 elif attribute == 'function' and pin is not None:
@@ -227,11 +232,10 @@ class Parser:
     def parse(self):
         modules = {}
         while self.peek()[0] != 'end':
-            if self.peek() == ('name', 'module'):
-                module = self.module()
-                modules[module.name] = module
-            else:
-                self.take()
+            if self.peek() != ('name', 'module'):
+                raise ValueError('%s outside a module' % self.peek()[1])
+            module = self.module()
+            modules[module.name] = module
         return modules
 
     def range(self):
@@ -284,8 +288,10 @@ class Parser:
                 module.assigns.append((left, right))
             elif self.peek()[0] == 'name':
                 self.instance(module)
-            else:
+            elif keyword == ';':
                 self.take()
+            else:
+                raise ValueError('%s in module %s' % (keyword, module.name))
 
     def skip_parenthesized(self):
         self.take('#')
@@ -364,7 +370,11 @@ def read_verilog(paths):
     modules = {}
     for path in paths:
         with open(path) as text:
-            modules.update(Parser(tokenize(text.read())).parse())
+            parser = Parser(tokenize(text.read()))
+        try:
+            modules.update(parser.parse())
+        except (ValueError, IndexError) as problem:
+            raise SystemExit('%s: cannot read the netlist near token %d: %s' % (path, parser.position, problem))
     return modules
 
 

@@ -14,6 +14,8 @@ def parse_arguments():
     parser.add_argument('--top', required=True)
     parser.add_argument('--kind', choices=('scan', 'reset'), required=True)
     parser.add_argument('--clocks', default='clk*', help='input ports driven by the bench clock')
+    parser.add_argument('--register-clocks', default='clk_reg',
+                        help='input ports driven by the bench register clock, ahead of --clocks')
     parser.add_argument('--resets', default='rst*_n', help='active-low reset inputs')
     parser.add_argument('--controls', default='*enq_ready,*rel_valid,gnt_credit,deq*_valid,reg_ack,init_done,bist_done,bist_fail',
                         help='outputs that must be known after reset')
@@ -44,12 +46,20 @@ def main():
     resets = [port for port in module.port_order if module.ports[port] == 'input' and matches(port, arguments.resets)]
     if not resets:
         sys.exit('netlist_harness: no reset matches %s' % arguments.resets)
+    clocks = [port for port in module.port_order if module.ports[port] == 'input' and matches(port, arguments.clocks)]
+    if not clocks:
+        sys.exit('netlist_harness: no clock matches %s' % arguments.clocks)
 
     # outputs to watch
     controls = []
     for port in module.port_order:
         if module.ports[port] == 'output' and matches(port, arguments.controls):
             controls += module.bits(port)
+    if arguments.kind == 'reset':
+        outputs = [port for port in module.port_order if module.ports[port] == 'output']
+        for pattern in arguments.controls.split(','):
+            if not any(fnmatch.fnmatchcase(port, pattern) for port in outputs):
+                sys.exit('netlist_harness: no output of %s matches %s' % (module.name, pattern))
     init = [bit for bit in controls if matches(netlist_graph.pin_base(bit), arguments.init)]
     if not init:
         init = [bit for bit in controls if matches(netlist_graph.pin_base(bit), '*enq_ready')]
@@ -57,10 +67,11 @@ def main():
         sys.exit('netlist_harness: no control outputs or no initialization output in %s' % module.name)
 
     if arguments.kind == 'scan':
-        header = ['  input  logic clock,', '  input  logic scan_enable,', '  input  logic scan_mode,',
-                  '  input  logic [%d:0] scan_in,' % (width - 1), '  output logic [%d:0] scan_out' % (width - 1)]
+        header = ['  input  logic clock,', '  input  logic register_clock,', '  input  logic scan_enable,',
+                  '  input  logic scan_mode,', '  input  logic [%d:0] scan_in,' % (width - 1),
+                  '  output logic [%d:0] scan_out' % (width - 1)]
     else:
-        header = ['  input  logic clock,', '  input  logic reset_n,',
+        header = ['  input  logic clock,', '  input  logic register_clock,', '  input  logic reset_n,',
                   '  output logic [%d:0] control' % (len(controls) - 1)]
     lines = ['// %s harness of %s, written by netlist_harness.py' % (arguments.kind.capitalize(), module.name),
              'module netlist_%s_harness (' % arguments.kind] + header + [');', '', '  %s u_dut (' % module.name]
@@ -76,6 +87,8 @@ def main():
                 value = '{%s}' % ', '.join('control[%d]' % controls.index(bit) for bit in bits)
             else:
                 value = ''
+        elif matches(port, arguments.register_clocks):
+            value = 'register_clock'
         elif matches(port, arguments.clocks):
             value = 'clock'
         elif port in resets:
@@ -94,8 +107,8 @@ def main():
             include.write("localparam string CONTROL_NAMES [CONTROLS] = '{%s};\n" % ', '.join('"%s"' % bit for bit in controls))
             include.write("localparam bit [CONTROLS-1:0] INIT_MASK = %d'b%s;\n" % (
                 len(controls), ''.join('1' if bit in init else '0' for bit in reversed(controls))))
-    print('%s harness of %s: %d resets, %d watched outputs, %d scan chains' % (
-        arguments.kind, module.name, len(resets), len(controls), width))
+    print('%s harness of %s: clocks %s, resets %s, %d watched outputs, %d scan chains' % (
+        arguments.kind, module.name, ' '.join(clocks), ' '.join(resets), len(controls), width))
     return 0
 
 

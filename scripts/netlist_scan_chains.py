@@ -16,9 +16,44 @@ def parse_arguments():
     parser.add_argument('--scan-out', default='scan_out')
     parser.add_argument('--through', default='u_slice{s}.scan_in[{k}]:8',
                         help='block pin that chain s*N+k must pass, where such a block exists, and N')
+    parser.add_argument('--unlatched-crossings', choices=('fail', 'allow'), default='fail',
+                        help='whether a change of clock domain without a lockup latch fails the check')
     parser.add_argument('--chains', required=True, help='SystemVerilog include written with the chain table')
     parser.add_argument('--report', required=True)
     return parser.parse_args()
+
+
+def add_stage(stages, stage):
+    """Append a flop or latch to a chain's stages, joining runs of flops of one clock domain."""
+    last = stages[-1] if stages else None
+    if last and stage['kind'] == 'flop' and last['kind'] == 'flop' and last['domain'] == stage['domain']:
+        last['count'] += stage['count']
+        last['last'] = stage['last']
+    else:
+        stages.append(dict(stage))
+
+
+def crossings(stages):
+    """Changes of clock domain along a chain, and those without a lockup latch of the launching domain."""
+    found = []
+    unlatched = []
+    launch = None
+    latch = None
+    for stage in stages:
+        if stage['kind'] == 'latch':
+            latch = stage
+            continue
+        if launch is not None and stage['domain'] != launch['domain']:
+            text = '%s to %s after %s' % (launch['domain'], stage['domain'], launch['last'])
+            if latch is None:
+                unlatched.append('no lockup latch from ' + text)
+            elif latch['domain'] != launch['domain']:
+                unlatched.append('lockup latch %s from %s is clocked by %s' % (latch['first'], text, latch['domain']))
+            else:
+                found.append('%s, latch %s' % (text, latch['first']))
+        launch = stage
+        latch = None
+    return found, unlatched
 
 
 class ChainTracer:
@@ -55,6 +90,33 @@ class ChainTracer:
         if outputs == [1, 0]:
             return True
         raise ValueError('%s passes no scan data' % cell.name)
+
+    def net_domain(self, netlist, net, what):
+        """Input port of the module that a clock net comes from, through buffers, inverters and clock gates."""
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = netlist.driver.get(net)
+            if driver is None:
+                raise ValueError('the clock of %s has no driver' % what)
+            instance, pin = driver
+            if instance == 'port':
+                return netlist_graph.pin_base(pin)
+            cell = netlist.cell(instance)
+            if cell is not None and cell.single_input_function():
+                net = netlist.connected(instance, cell.inputs[0])
+            elif cell is not None and cell.storage == 'clock_gate':
+                net = netlist.connected(instance, cell.clock_pin)
+            else:
+                raise ValueError('the clock of %s comes from %s.%s' % (what, instance, pin))
+        raise ValueError('the clock of %s runs in a loop' % what)
+
+    def stage_domain(self, netlist, instance):
+        cell = netlist.cell(instance)
+        net = netlist.connected(instance, cell.clock_pin)
+        if net is None:
+            raise ValueError('%s has no clock' % instance)
+        return self.net_domain(netlist, net, instance)
 
     def next_stage(self, netlist, net, chain_name):
         """The one scan stage a net reaches through buffers and inverters, with their inversion."""
@@ -105,6 +167,7 @@ class ChainTracer:
         inverted = False
         visited = set()
         through = []
+        stages = []
         while True:
             kind, where, repeater_inversion = self.next_stage(netlist, net, chain_name)
             inverted ^= repeater_inversion
@@ -122,6 +185,13 @@ class ChainTracer:
                 flops += inner['flops']
                 latches += inner['latches']
                 inverted ^= inner['inverted']
+                for stage in inner['stages']:
+                    clock = netlist.connected(instance, stage['domain'])
+                    if clock is None:
+                        raise ValueError('%s: %s.%s is open' % (chain_name, instance, stage['domain']))
+                    domain = self.net_domain(netlist, clock, '%s.%s' % (instance, stage['domain']))
+                    add_stage(stages, dict(stage, domain=domain, first='%s/%s' % (instance, stage['first']),
+                                           last='%s/%s' % (instance, stage['last'])))
                 out_pin = pin.replace(self.scan_in, self.scan_out, 1)
                 net = netlist.connected(instance, out_pin)
                 if net is None:
@@ -133,12 +203,15 @@ class ChainTracer:
                 flops += 1
             else:
                 latches += 1
+            add_stage(stages, {'kind': kind, 'domain': self.stage_domain(netlist, where), 'count': 1,
+                               'first': where, 'last': where})
             net = netlist.output_net(where)
         end = where
         expected_end = '%s[%d]' % (self.scan_out, chain)
         if end != expected_end:
             raise ValueError('%s ends at %s, not at %s' % (chain_name, end, expected_end))
-        self.chains[key] = {'flops': flops, 'latches': latches, 'inverted': inverted, 'through': through}
+        self.chains[key] = {'flops': flops, 'latches': latches, 'inverted': inverted, 'through': through,
+                            'stages': stages}
         return self.chains[key]
 
     def scan_flops(self, module_name):
@@ -179,7 +252,8 @@ def main():
             problems.append(str(problem))
             chains.append(None)
     pattern, _, group = arguments.through.rpartition(':')
-    names = set(instance.name for instance in top.instances)
+    top_instances = {instance.name: instance for instance in top.instances}
+    names = set(top_instances)
     for index, chain in enumerate(chains):
         if chain is None or not pattern:
             continue
@@ -193,20 +267,56 @@ def main():
     if not problems and chained != total:
         problems.append('%d scan flops, but %d on the chains' % (total, chained))
 
-    lines = ['chain  flops  latches  inverts  through']
+    # clock domain crossings
+    latched = []
+    warnings = []
+    for index, chain in enumerate(chains):
+        if chain is None:
+            continue
+        found, unlatched = crossings(chain['stages'])
+        latched += ['chain %d: %s' % (index, text) for text in found]
+        unlatched = ['chain %d: %s' % (index, text) for text in unlatched]
+        if arguments.unlatched_crossings == 'fail':
+            problems += unlatched
+        else:
+            warnings += unlatched
+
+    # Chains through one kind of block, and the chains of the module's own flops, are
+    # balanced within one flop.
+    groups = {}
+    for index, chain in enumerate(chains):
+        if chain is not None:
+            block = chain['through'][0].split('.')[0] if chain['through'] else None
+            kind = 'chains through %s' % top_instances[block].type if block else 'own chains'
+            groups.setdefault(kind, []).append(chain['flops'])
+    balance = []
+    for kind, lengths in groups.items():
+        balance.append('%s: %d, %d to %d flops' % (kind, len(lengths), min(lengths), max(lengths)))
+        if max(lengths) - min(lengths) > 1:
+            problems.append('%s are not balanced, %d to %d flops' % (kind, min(lengths), max(lengths)))
+
+    lines = ['chain  flops  latches  inverts  domains  through']
     for index, chain in enumerate(chains):
         if chain:
-            lines.append('%5d  %5d  %7d  %7s  %s' % (index, chain['flops'], chain['latches'],
-                                                 'yes' if chain['inverted'] else 'no', ' '.join(chain['through'])))
+            domains = '>'.join(stage['domain'] for stage in chain['stages'] if stage['kind'] == 'flop')
+            lines.append('%5d  %5d  %7d  %7s  %s  %s' % (index, chain['flops'], chain['latches'],
+                                                     'yes' if chain['inverted'] else 'no', domains,
+                                                     ' '.join(chain['through'])))
         else:
             lines.append('%5d  broken' % index)
+    lines.append('')
     lengths = [chain['flops'] for chain in chains if chain]
-    lines.append('%d chains, %d of %d scan flops chained, lengths %d to %d' % (
-        width, chained, total, min(lengths, default=0), max(lengths, default=0)))
-    lines += ['ERROR ' + problem for problem in problems]
+    latches = sum(chain['latches'] for chain in chains if chain)
+    summary = ['%d chains, %d of %d scan flops chained, lengths %d to %d' % (
+        width, chained, total, min(lengths, default=0), max(lengths, default=0))]
+    summary += balance
+    summary.append('%d lockup latches, %d clock domain crossings latched' % (latches, len(latched)))
+    summary += ['crossing ' + text for text in latched]
+    summary += ['WARNING ' + text for text in warnings]
+    summary += ['ERROR ' + problem for problem in problems]
     with open(arguments.report, 'w') as report:
-        report.write('\n'.join(lines) + '\n')
-    print('\n'.join(lines[-1 - len(problems):]))
+        report.write('\n'.join(lines + summary) + '\n')
+    print('\n'.join(summary))
     if problems:
         return 1
 

@@ -6,10 +6,12 @@ module reset_tb;
   `include "reset_controls.svh"
 
   localparam int RESET_CYCLES = 8;
+  localparam int REGISTER_RESET_CYCLES = 4;
   localparam int RUN_CYCLES = 400;
   localparam int WALK_LIMIT = 320;
 
   logic                clock;
+  logic                register_clock;
   logic                reset_n;
   logic [CONTROLS-1:0] control;
   int                  unknown;
@@ -17,15 +19,22 @@ module reset_tb;
   logic                started_unknown;
 
   netlist_reset_harness u_harness (
-    .clock   (clock),
-    .reset_n (reset_n),
-    .control (control)
+    .clock          (clock),
+    .register_clock (register_clock),
+    .reset_n        (reset_n),
+    .control        (control)
   );
 
   // Core clock period
   initial begin
     clock = 1'b0;
     forever #0.6 clock = ~clock;
+  end
+
+  // Register port clock, asynchronous to the core clock
+  initial begin
+    register_clock = 1'b0;
+    forever #2.5 register_clock = ~register_clock;
   end
 
   initial begin
@@ -37,6 +46,8 @@ module reset_tb;
     #0.1;
     started_unknown = $isunknown(control);
     repeat (RESET_CYCLES) @(negedge clock);
+    repeat (REGISTER_RESET_CYCLES) @(negedge register_clock);
+    @(negedge clock);
     reset_n = 1'b1;
 
     for (int cycle = 1; cycle <= RUN_CYCLES; cycle++) begin

@@ -9,6 +9,8 @@ module scan_flush_tb;
   localparam int MARKER = 6;
 
   logic                clock;
+  logic                register_clock;
+  int                  skew;
   logic                scan_enable;
   logic                scan_mode;
   logic [CHAINS-1:0]   scan_in;
@@ -19,17 +21,36 @@ module scan_flush_tb;
   int                  errors;
 
   netlist_scan_harness u_harness (
-    .clock       (clock),
-    .scan_enable (scan_enable),
-    .scan_mode   (scan_mode),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
+    .clock          (clock),
+    .register_clock (register_clock),
+    .scan_enable    (scan_enable),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
   );
 
-  // 100 MHz shift clock
+  // 100 MHz shift clock on both clock ports. +register_clock_skew=PS delays the register
+  // clock against the core clock (or advances it, if negative), so that a chain which changes
+  // clock domain without a lockup latch of the launching domain loses or repeats a bit.
   initial begin
+    if (!$value$plusargs("register_clock_skew=%d", skew)) begin
+      skew = 0;
+    end
+    if (skew <= -5000 || skew >= 5000) begin
+      $fatal(1, "scan_flush_tb: a skew of %0d ps is not within half a shift period", skew);
+    end
     clock = 1'b0;
-    forever #5 clock = ~clock;
+    register_clock = 1'b0;
+    fork
+      begin
+        #((skew < 0 ? -skew : 0) / 1000.0);
+        forever #5 clock = ~clock;
+      end
+      begin
+        #((skew > 0 ? skew : 0) / 1000.0);
+        forever #5 register_clock = ~register_clock;
+      end
+    join
   end
 
   function automatic logic stream_bit(int chain, int position);
@@ -84,7 +105,8 @@ module scan_flush_tb;
     if (errors != 0 || checked != CHAINS * stream) begin
       $error("scan_flush_tb: FAIL, %0d of %0d bits wrong", errors, checked);
     end else begin
-      $display("scan_flush_tb: PASS, %0d chains of %0d flops at most, %0d bits checked", CHAINS, longest, checked);
+      $display("scan_flush_tb: PASS, %0d chains of %0d flops at most, %0d bits checked, register clock skew %0d ps",
+               CHAINS, longest, checked, skew);
     end
     $finish;
   end
