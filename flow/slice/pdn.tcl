@@ -17,6 +17,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs: their M4 supply stripes meet the M5 straps that cross them
+# SRAMs: their M4 supply stripes meet M5 straps at a fifth of the core pitch, which join the
+# M6 straps above. At the core pitch alone a register file 8.4 um wide met one or two M5
+# straps of each net, and the V4 cuts under them set most of its static drop (1.41 % at the
+# inner column's top macro in the sign-off run of the first routed slice).
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08} -default
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
