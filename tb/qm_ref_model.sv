@@ -127,7 +127,7 @@ package qm_ref_model;
     int    profile[QUEUES];
     logic [20:0] threshold[8][4];
 
-    // shared resources and packets in the pool
+    // free counts and the packets in the pool
     int free_nodes;
     int free_descriptors;
     int remaining[int];
@@ -158,7 +158,6 @@ package qm_ref_model;
 
     // activity, for the bench's figures
     int transfers;
-    int copies_processed;
     int dequeues;
 
     function new(int index);
@@ -370,7 +369,6 @@ package qm_ref_model;
       for (int k = 0; k < int'(early.copies); k++) begin
         int q;
         q = int'(early.queue[k]);
-        copies_processed++;
         case (int'(early.cause[k]))
           CAUSE_NONE: begin
             copy.packet = packet_id;

@@ -208,7 +208,7 @@ module qm_tb;
     end
   endfunction
 
-  // xorshift, so that a seed gives the same traffic in every simulator
+  // xorshift, so that the traffic does not depend on the simulator's generator
   function automatic int unsigned random_word();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
@@ -225,7 +225,7 @@ module qm_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Bench state shared by the cycle engine and the test sequences
+  // Bench state of the cycle engine and the test sequences
 
   slice_model model [SLICES];
 
@@ -241,8 +241,8 @@ module qm_tb;
   offer_t  offers [SLICES][$];
   packet_t current [SLICES];
   bit      offered [SLICES];
-  bit      auto_offered [SLICES];
   int      last_transfer [SLICES];
+  int      last_descriptor [SLICES];
   int      last_move [SLICES];
   int      ready_low_through [SLICES];
   int      next_pointer [SLICES];
@@ -270,7 +270,6 @@ module qm_tb;
   bit      maybe_active [SLICES];
   int      grant_mode = GRANTS_NONE;
   int      round_robin = 0;
-  int      grants_issued [SLICES];
 
   // core reset and mode windows, in cycles
   int core_quiet_from = 0;
@@ -301,20 +300,20 @@ module qm_tb;
   int phase_until [SLICES];
   int grant_percent = 50;
   int enqueue_percent = 100;
+  int single_percent = 0;
 
   initial begin
     for (int s = 0; s < SLICES; s++) begin
       model[s] = new(s);
       offered[s] = 1'b0;
-      auto_offered[s] = 1'b0;
       last_transfer[s] = -100;
+      last_descriptor[s] = -100;
       last_move[s] = -100;
       ready_low_through[s] = -100;
       next_pointer[s] = 0;
       credits[s] = 0;
       in_queue[s] = 0;
       maybe_active[s] = 1'b0;
-      grants_issued[s] = 0;
       window_copies[s] = 0;
       window_packets[s] = 0;
       window_dequeues[s] = 0;
@@ -363,6 +362,17 @@ module qm_tb;
     return (group == 0 || group == 3) ? even_queue(queue) : !even_queue(queue);
   endfunction
 
+  function automatic int group_count(logic [47:0] bitmap);
+    int count;
+    count = 0;
+    for (int g = 0; g < 6; g++) begin
+      if (bitmap[8*g +: 8] != 8'h00) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic logic [7:0] random_bits();
     return 8'(random_range(1, 255));
   endfunction
@@ -397,7 +407,10 @@ module qm_tb;
     bitmap = '0;
     pick = random_below(100);
     groups = (pick < 3) ? 0 : (pick < 55) ? 1 : (pick < 75) ? 2 : random_range(3, 6);
-    while ($countones({bitmap[40], bitmap[32], bitmap[24], bitmap[16], bitmap[8], bitmap[0]}) < groups) begin
+    if (random_below(100) < single_percent) begin
+      groups = 1;
+    end
+    while (group_count(bitmap) < groups) begin
       int group;
       group = random_below(6);
       if (bitmap[8*group +: 8] == 8'h00) begin
@@ -409,7 +422,6 @@ module qm_tb;
           end while (!group_reaches(group, queue));
           bitmap |= group_to(group, queue, random_below(2));
         end
-        bitmap[8*group] = 1'b1 | bitmap[8*group];
       end
     end
     return make_packet(s, bitmap, random_length(), random_below(4), random_below(8));
@@ -471,15 +483,16 @@ module qm_tb;
           fail($sformatf("cycle %0d: lane %0d descriptor during reset or BIST: %s", now, r, describe(deq_desc[r])));
           continue;
         end
-        if ((s >> 1) != r) begin
-          fail($sformatf("cycle %0d: lane %0d carries slice %0d: %s", now, r, s, describe(deq_desc[r])));
-          continue;
-        end
         if ($isunknown(deq_desc[r])) begin
           fail($sformatf("cycle %0d: lane %0d descriptor has unknown bits: %h", now, r, deq_desc[r]));
           continue;
         end
+        if ((s >> 1) != r) begin
+          fail($sformatf("cycle %0d: lane %0d carries slice %0d: %s", now, r, s, describe(deq_desc[r])));
+          continue;
+        end
         answered = model[s].descriptor_seen(deq_desc[r], now, matched);
+        last_descriptor[s] = now;
         if (!matched) begin
           continue;
         end
@@ -553,12 +566,18 @@ module qm_tb;
         last_transfer[i] = now;
         // The packet leaves the input register one copy per slot, the first
         // at the next edge, or a slot later when this transfer coincided with
-        // the last move of the packet before. Ready stays low until the edge
-        // of its last move can come next.
-        moves = (outcome.whole == 0) ? int'(outcome.copies) : 1;
-        first_move = (now <= last_move[i]) ? now + 2 : now + 1;
-        last_move[i] = first_move + 2 * (moves - 1);
-        ready_low_through[i] = last_move[i] - 1;
+        // the last move of the packet before, and ready stays low until its
+        // last move can come at the next edge. A packet refused whole may
+        // leave at once, outside the slot pattern, so it sets no bound.
+        if (outcome.whole == 0) begin
+          moves = int'(outcome.copies);
+          first_move = (now <= last_move[i]) ? now + 2 : now + 1;
+          last_move[i] = first_move + 2 * (moves - 1);
+          ready_low_through[i] = last_move[i] - 1;
+        end else begin
+          last_move[i] = now;
+          ready_low_through[i] = now;
+        end
         if (now >= window_from && now < window_to) begin
           window_packets[i]++;
           window_copies[i] += int'(outcome.copies);
@@ -593,13 +612,17 @@ module qm_tb;
   endfunction
 
   // In the random test a slice whose admission could depend on the order of
-  // an enqueue and a dequeue takes turns: packets only while no grant is out,
-  // grants only while no packet is offered or admitted.
+  // two requests takes turns: packets only while no grant is out, grants
+  // only while no packet is offered or admitted. Its packets also go one at
+  // a time, and only some cycles after the last dequeue, because the
+  // contract leaves open how soon a node or descriptor freed by a dequeue or
+  // by a packet's last refusal can be taken again.
   function automatic bit random_offer_allowed(int s, int now);
     if (!sensitive(s)) begin
       return 1'b1;
     end
-    return !sensitive_grants[s] && model[s].grants.size() == 0 && !bundle_names(s);
+    return !sensitive_grants[s] && model[s].grants.size() == 0 && !bundle_names(s) &&
+           now > last_transfer[s] + ADMISSION_CYCLES + 2 && now > last_descriptor[s] + 8;
   endfunction
 
   function automatic bit random_grant_allowed(int s, int now);
@@ -694,7 +717,7 @@ module qm_tb;
   endfunction
 
   // One grant on lane j; the model learns of it in the cycle it is on the port
-  function automatic void issue(ref bit [3:0] valid, ref int slices[4], ref int queues[4], input int j, input int s,
+  function automatic void send_grant(ref bit [3:0] valid, ref int slices[4], ref int queues[4], input int j, input int s,
                                 input int q, input int kind, input int now);
     bit found_empty;
     valid[j] = 1'b1;
@@ -704,7 +727,6 @@ module qm_tb;
       credits[s]--;
       found_empty = in_queue[s] == 0;
       in_queue[s]++;
-      grants_issued[s]++;
       model[s].grant(q, now + 1, 1'b0, found_empty);
     end else if (kind == GRANT_MAYBE) begin
       maybe_active[s] = 1'b1;
@@ -749,7 +771,7 @@ module qm_tb;
     if (bundles.size() > 0 && bundles[0].not_before <= now + 1 && bundle_ready(bundles[0])) begin
       bundle = bundles.pop_front();
       for (int j = 0; j < int'(bundle.lanes); j++) begin
-        issue(valid, slices, queues, j, int'(bundle.slice[j]), int'(bundle.queue[j]), bundle.kind, now);
+        send_grant(valid, slices, queues, j, int'(bundle.slice[j]), int'(bundle.queue[j]), bundle.kind, now);
       end
     end else if (bundles.size() == 0 && rst_core_n && !bist_mode) begin
       case (grant_mode)
@@ -758,7 +780,7 @@ module qm_tb;
             for (int k = 0; k < SLICES && lane < LANES; k++) begin
               s = (round_robin + k) % SLICES;
               if (credits[s] > 0 && tokens[s].size() > 0 && tokens[s][0].ready <= now + 1) begin
-                issue(valid, slices, queues, lane, s, tokens[s][0].queue, GRANT_NORMAL, now);
+                send_grant(valid, slices, queues, lane, s, tokens[s][0].queue, GRANT_NORMAL, now);
                 void'(tokens[s].pop_front());
                 lane++;
               end
@@ -781,7 +803,7 @@ module qm_tb;
                   end
                 end
                 if (q >= 0) begin
-                  issue(valid, slices, queues, j, s, q, GRANT_NORMAL, now);
+                  send_grant(valid, slices, queues, j, s, q, GRANT_NORMAL, now);
                 end
               end
               round_robin = (s + 1) % SLICES;
@@ -795,7 +817,7 @@ module qm_tb;
             if (credits[s] > 0) begin
               q = queue_to_drain(s, now + 1);
               if (q >= 0) begin
-                issue(valid, slices, queues, lane, s, q, GRANT_NORMAL, now);
+                send_grant(valid, slices, queues, lane, s, q, GRANT_NORMAL, now);
                 lane++;
               end
             end
@@ -807,11 +829,11 @@ module qm_tb;
             s = random_below(SLICES);
             if (random_below(100) < grant_percent && credits[s] > 0 && random_grant_allowed(s, now)) begin
               q = random_pool_queue(s);
-              issue(valid, slices, queues, lane, s, q, GRANT_NORMAL, now);
+              send_grant(valid, slices, queues, lane, s, q, GRANT_NORMAL, now);
               lane++;
               // now and then the same queue again, back to back
               while (lane < LANES && credits[s] > 0 && random_below(4) == 0) begin
-                issue(valid, slices, queues, lane, s, q, GRANT_NORMAL, now);
+                send_grant(valid, slices, queues, lane, s, q, GRANT_NORMAL, now);
                 lane++;
               end
             end
@@ -842,15 +864,9 @@ module qm_tb;
     end
   endfunction
 
-  int trace_from = -1;
-  int trace_to = -1;
   always @(posedge clk_core) begin
     int now;
     now = cycle;
-    if (now >= trace_from && now <= trace_to) begin
-      $display("trace %0d: valid %b%b%b%b ready %b%b%b%b credit %b", now, enq_valid[0], enq_valid[1], enq_valid[2], enq_valid[3],
-               enq_ready[0], enq_ready[1], enq_ready[2], enq_ready[3], gnt_credit);
-    end
     if (now == flush_at) begin
       flush_models();
     end
@@ -880,9 +896,6 @@ module qm_tb;
   always @(posedge clk_reg) begin
     int now;
     now = reg_cycle;
-    if (now >= 70 && now <= 90 && trace_from >= 0) begin
-      $display("reg trace %0d: req %b ack %b addr %h", now, reg_req, reg_ack, reg_addr);
-    end
     if (reg_checking && !finishing) begin
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1) begin
         fail($sformatf("reg cycle %0d: reg_ack is %b", now, reg_ack));
@@ -950,41 +963,63 @@ module qm_tb;
     reg_wdata = wdata;
   endtask
 
-  task automatic reg_access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata);
+  // One process performs the handshake for every ordinary access; the test
+  // tasks only hand it the request. This keeps the access out of each call
+  // site, where the simulator would otherwise copy it.
+  bit          master_busy = 1'b0;
+  bit          master_write = 1'b0;
+  logic [15:0] master_address = '0;
+  logic [31:0] master_wdata = '0;
+  logic [31:0] master_rdata = '0;
+
+  initial begin
     bit ok;
     int waited;
-    rdata = '0;
-    @(posedge clk_reg);
-    waited = 0;
-    while (reg_ack !== 1'b0) begin
+    forever begin
+      wait (master_busy);
       @(posedge clk_reg);
-      waited++;
-      if (waited > 4000) begin
-        fail($sformatf("register access to 0x%04h: reg_ack never fell before the request", address));
-        return;
+      waited = 0;
+      while (reg_ack !== 1'b0 && waited <= 4000) begin
+        @(posedge clk_reg);
+        waited++;
       end
-    end
-    reg_raise(write, address, wdata);
-    @(posedge clk_reg);
-    reg_wait_ack(rdata, 4000, ok);
-    settle();
-    reg_req = 1'b0;
-    if (!ok) begin
-      fail($sformatf("register %s of 0x%04h got no acknowledge", write ? "write" : "read", address));
-      return;
-    end
-    reg_write = 1'(random_below(2));
-    reg_addr = 16'(random_word());
-    reg_wdata = random_word();
-    waited = 0;
-    do begin
-      @(posedge clk_reg);
-      waited++;
       if (waited > 4000) begin
-        fail($sformatf("register access to 0x%04h: reg_ack stayed high", address));
-        return;
+        fail($sformatf("register access to 0x%04h: reg_ack never fell before the request", master_address));
+      end else begin
+        reg_raise(master_write, master_address, master_wdata);
+        @(posedge clk_reg);
+        reg_wait_ack(master_rdata, 4000, ok);
+        settle();
+        reg_req = 1'b0;
+        if (!ok) begin
+          fail($sformatf("register %s of 0x%04h got no acknowledge", master_write ? "write" : "read",
+                         master_address));
+        end else begin
+          reg_write = 1'(random_below(2));
+          reg_addr = 16'(random_word());
+          reg_wdata = random_word();
+          waited = 0;
+          do begin
+            @(posedge clk_reg);
+            waited++;
+          end while (reg_ack !== 1'b0 && waited <= 4000);
+          if (waited > 4000) begin
+            fail($sformatf("register access to 0x%04h: reg_ack stayed high", master_address));
+          end
+        end
       end
-    end while (reg_ack !== 1'b0);
+      master_busy = 1'b0;
+    end
+  end
+
+  task automatic reg_access(bit write, logic [15:0] address, logic [31:0] wdata, output logic [31:0] rdata);
+    master_write = write;
+    master_address = address;
+    master_wdata = wdata;
+    master_rdata = '0;
+    master_busy = 1'b1;
+    wait (!master_busy);
+    rdata = master_rdata;
   endtask
 
   task automatic reg_read(logic [15:0] address, output logic [31:0] data);
@@ -1218,9 +1253,10 @@ module qm_tb;
     core_quiet_from = CORE_RESET_EDGES;
     reg_quiet_from = REG_RESET_EDGES;
 
-    // outputs are judged only once the reset has reached the flops
+    // outputs and the design's assertions are judged only once the reset has reached the flops
     repeat (CORE_RESET_EDGES + 2) @(posedge clk_core);
     checking = 1'b1;
+    $asserton;
     repeat (40) begin
       @(posedge clk_core);
       if (reg_cycle > REG_RESET_EDGES + 1) begin
@@ -1247,14 +1283,22 @@ module qm_tb;
   task automatic print_summary();
     int packets;
     int dequeues;
+    int refusals [4];
     packets = 0;
     dequeues = 0;
+    refusals = '{0, 0, 0, 0};
     for (int s = 0; s < SLICES; s++) begin
       packets += model[s].transfers;
       dequeues += model[s].dequeues;
+      refusals[0] += model[s].count_threshold;
+      refusals[1] += model[s].count_no_node;
+      refusals[2] += model[s].count_no_descriptor;
+      refusals[3] += model[s].count_empty_bitmap;
     end
     $display("summary: %0d cycles, %0d packets, %0d dequeues, %0d descriptors (%0d empty), %0d releases",
              cycle, packets, dequeues, descriptors_seen, empty_descriptors_seen, releases_seen);
+    $display("summary: copies refused by threshold %0d, for want of a node %0d; packets refused for want of a descriptor %0d, for an empty bitmap %0d",
+             refusals[0], refusals[1], refusals[2], refusals[3]);
     if (latency_empty_count > 0) begin
       $display("summary: dequeue latency %0d cycles at most over %0d grants to an idle slice (%0d over all grants)",
                latency_empty_max, latency_empty_count, latency_all_max);
@@ -1513,7 +1557,6 @@ module qm_tb;
     int base;
     int offset;
     logic [47:0] bitmap;
-    int late_slices [4];
 
     start_functional();
 
@@ -1557,58 +1600,59 @@ module qm_tb;
     end
 
     // queues of profile 7, which refuses every copy of precedence 2
-    late_slices = '{0, 3, 4, 7};
-    for (int g = 1; g < 6; g++) begin
+    for (int g = 0; g < 6; g++) begin
       refused_bits[g] = random_bits();
       refused_queue[g] = queue_of(g, refused_bits[g]);
     end
-    for (int i = 0; i < 4; i++) begin
-      int s;
-      s = late_slices[i];
+    for (int s = 0; s < SLICES; s++) begin
       qa[s] = nth_queue(1'b1, 40 + s);
       qb[s] = nth_queue(1'b0, 40 + s);
-      for (int g = 1; g < 6; g++) begin
+      for (int g = 0; g < 6; g++) begin
         if (refused_queue[g] == qa[s] || refused_queue[g] == qb[s]) begin
           qa[s] = nth_queue(1'b1, 60 + s);
           qb[s] = nth_queue(1'b0, 60 + s);
         end
+      end
+      for (int g = 0; g < 6; g++) begin
         set_profile(s, refused_queue[g], 7);
       end
       set_threshold(s, 7, 2, 0);
     end
 
-    // a refusal of copy 3 while a grant waits on copy 1's queue
-    for (int round = 0; round < 4; round++) begin
-      base = cycle + 24;
-      for (int i = 0; i < 4; i++) begin
-        int s;
-        s = late_slices[i];
-        offset = -2 + 4 * round + i;
-        bitmap = group_to(0, qa[s], 0) | group_to(1, qb[s], 0) | group_bits(2, refused_bits[2]);
-        offer(s, make_packet(s, bitmap, random_range(1, 2047), 2, 1), base + 8 * i);
-        grant_one(s, qa[s], base + 8 * i + offset);
-      end
-      wait_idle(400, "refusal during dequeue");
-      drain("refusal during dequeue");
-    end
-
-    // a six-group packet whose copies 2 to 6 are refused while a grant waits
-    // on copy 1: the buffer must not be released, and copy 1 leaves last
-    for (int round = 0; round < 5; round++) begin
-      base = cycle + 24;
-      for (int i = 0; i < 4; i++) begin
-        int s;
-        s = late_slices[i];
-        offset = -2 + 4 * round + i;
-        bitmap = group_to(0, qa[s], 1);
-        for (int g = 1; g < 6; g++) begin
-          bitmap |= group_bits(g, refused_bits[g]);
+    // A grant waits on the accepted copy of a packet whose other copies are
+    // refused around it: copy 3 refused while copy 1 is granted; copies 2 to
+    // 6 refused after copy 1; copy 2 accepted between refused ones. The
+    // buffer must not be released, and the copy that leaves last carries the
+    // last-copy flag. The grant moves from 2 cycles before the transfer to 17
+    // after it, every slice meeting every other offset in both phases.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int round = 0; round < 10; round++) begin
+        base = cycle + 24;
+        for (int s = 0; s < SLICES; s++) begin
+          offset = -2 + 2 * round + (s >> 1) % 2;
+          case (kind)
+            0: bitmap = group_to(0, qa[s], 0) | group_to(1, qb[s], 0) | group_bits(2, refused_bits[2]);
+            1: begin
+              bitmap = group_to(0, qa[s], 1);
+              for (int g = 1; g < 6; g++) begin
+                bitmap |= group_bits(g, refused_bits[g]);
+              end
+            end
+            default: begin
+              bitmap = group_to(1, qb[s], 1);
+              for (int g = 0; g < 5; g++) begin
+                if (g != 1) begin
+                  bitmap |= group_bits(g, refused_bits[g]);
+                end
+              end
+            end
+          endcase
+          offer(s, make_packet(s, bitmap, random_range(1, 2047), 2, kind), base + 8 * s);
+          grant_one(s, (kind == 2) ? qb[s] : qa[s], base + 8 * s + offset);
         end
-        offer(s, make_packet(s, bitmap, random_range(1, 2047), 2, 7), base + 8 * i);
-        grant_one(s, qa[s], base + 8 * i + offset);
+        wait_idle(400, "refusals around a grant");
+        drain("refusals around a grant");
       end
-      wait_idle(400, "late refusal");
-      drain("late refusal");
     end
 
     for (int s = 0; s < SLICES; s++) begin
@@ -1625,8 +1669,6 @@ module qm_tb;
   task automatic test_grants();
     int base;
     int overflow_slice;
-    int discarded;
-    int q;
 
     start_functional();
 
@@ -1667,27 +1709,9 @@ module qm_tb;
     // overflow: sixteen grants to one slice in four cycles, twelve of them
     // without a credit; the first four are answered and most others are lost
     overflow_slice = 6;
-    base = cycle + 10;
-    for (int k = 0; k < 4; k++) begin
-      bundle_start();
-      for (int j = 0; j < LANES; j++) begin
-        bundle_add(overflow_slice, 16 + 4 * k + j);
-      end
-      bundle_push(base + k, (k == 0) ? GRANT_NORMAL : GRANT_MAYBE);
-    end
+    overflow_burst(overflow_slice, cycle + 10);
     wait_cycles(80);
-    model[overflow_slice].settle_maybe();
-    maybe_active[overflow_slice] = 1'b0;
-    discarded = model[overflow_slice].discarded;
-    $display("grant overflow: %0d of 12 grants without credit were discarded", discarded);
-    if (discarded < 8) begin
-      fail($sformatf("grant overflow: only %0d of 12 grants without credit were discarded", discarded));
-    end
-    if (credits[overflow_slice] != CREDITS) begin
-      fail($sformatf("grant overflow: slice %0d holds %0d credits after the burst", overflow_slice,
-                     credits[overflow_slice]));
-      credits[overflow_slice] = CREDITS;
-    end
+    settle_overflow(overflow_slice);
     wait_idle(200, "grant overflow");
     check_all_status(overflow_slice);
 
@@ -1699,6 +1723,52 @@ module qm_tb;
     drain("after overflow");
     check_status(overflow_slice, 1'b1);
     check_free(overflow_slice);
+
+    // then every other slice overflows too
+    base = cycle + 10;
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != overflow_slice) begin
+        overflow_burst(s, base);
+        base += 5;
+      end
+    end
+    wait_cycles(120);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != overflow_slice) begin
+        settle_overflow(s);
+      end
+    end
+    wait_idle(200, "grant overflow everywhere");
+    for (int s = 0; s < SLICES; s++) begin
+      check_status(s, 1'b1);
+    end
+  endtask
+
+  task automatic overflow_burst(int s, int base);
+    for (int k = 0; k < 4; k++) begin
+      bundle_start();
+      for (int j = 0; j < LANES; j++) begin
+        bundle_add(s, 16 + 4 * k + j);
+      end
+      bundle_push(base + k, (k == 0) ? GRANT_NORMAL : GRANT_MAYBE);
+    end
+  endtask
+
+  // Grants that nothing answered were discarded; the credits must be whole again
+  task automatic settle_overflow(int s);
+    int discarded;
+    model[s].settle_maybe();
+    maybe_active[s] = 1'b0;
+    discarded = model[s].discarded;
+    model[s].discarded = 0;
+    $display("grant overflow: slice %0d discarded %0d of 12 grants without credit", s, discarded);
+    if (discarded < 8) begin
+      fail($sformatf("grant overflow: slice %0d discarded only %0d of 12 grants without credit", s, discarded));
+    end
+    if (credits[s] != CREDITS) begin
+      fail($sformatf("grant overflow: slice %0d holds %0d credits after the burst", s, credits[s]));
+      credits[s] = CREDITS;
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1959,7 +2029,6 @@ module qm_tb;
     logic [31:0] value;
     logic [31:0] old_value;
     realtime acked_at;
-    realtime fell_at;
     realtime rose_at;
     int transfers;
 
@@ -2050,7 +2119,6 @@ module qm_tb;
       fork
         begin
           repeat (delay) @(posedge clk_core);
-          fell_at = $realtime;
           core_reset_pulse(40, 1'b1);
           rose_at = $realtime;
         end
@@ -2371,7 +2439,7 @@ module qm_tb;
       end
     end
 
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 7; round++) begin
       enqueue_mode = ENQUEUE_NONE;
       grant_mode = GRANTS_NONE;
       wait_idle(3000, "random round");
@@ -2379,7 +2447,7 @@ module qm_tb;
       // some slices get random thresholds, others open ones
       for (int k = 0; k < 2; k++) begin
         s = random_below(SLICES);
-        if (random_below(3) == 0) begin
+        if (random_below(3) == 0 || round == 2) begin
           open_admission(s);
         end else begin
           randomize_admission(s);
@@ -2391,8 +2459,11 @@ module qm_tb;
         check_queue_counts(s, pool[s][random_below(16)]);
       end
 
-      enqueue_percent = random_range(20, 100);
-      grant_percent = random_range(10, 90);
+      // round 2 fills the slices up to their node and descriptor limits,
+      // round 3 mostly drains them
+      enqueue_percent = (round == 3) ? 20 : (round == 2) ? 100 : random_range(20, 100);
+      grant_percent = (round == 3) ? 90 : (round == 2) ? 0 : random_range(10, 90);
+      single_percent = (round == 2) ? 90 : 0;
       $display("random round %0d: enqueue %0d%%, grants %0d%%", round, enqueue_percent, grant_percent);
       enqueue_mode = ENQUEUE_RANDOM;
       grant_mode = GRANTS_RANDOM;
@@ -2426,8 +2497,10 @@ module qm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
-    void'($value$plusargs("trace_from=%d", trace_from));
-    void'($value$plusargs("trace_to=%d", trace_to));
+    // Until the reset reaches the flops, the state is random (gate-level runs) or unknown, and
+    // the design's assertions would judge it.
+    $assertoff;
+
     random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0) begin
       random_state = 32'h1;
@@ -2459,20 +2532,106 @@ module qm_tb;
     join_none
 
     case (test_name)
-      "workload": test_workload();
-      "same_queue": test_same_queue();
-      "multicast": test_multicast();
-      "grants": test_grants();
-      "admission": test_admission();
-      "exhaustion": test_exhaustion();
-      "reg_reset": test_reg_reset();
-      "core_reset": test_core_reset();
-      "bist": test_bist();
-      "bist_fault": test_bist_fault();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload", "same_queue", "multicast", "grants", "admission", "exhaustion", "reg_reset", "core_reset", "bist",
+      "bist_fault", "random": tests_started = 1'b1;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     endcase
-    finish_run();
+  end
+
+  // Each test runs in a process of its own, because the simulator copies
+  // every task a process calls into that process's code, and one process
+  // holding all tests compiles slowly
+  bit tests_started = 1'b0;
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "same_queue") begin
+      test_same_queue();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "multicast") begin
+      test_multicast();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "grants") begin
+      test_grants();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "admission") begin
+      test_admission();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "exhaustion") begin
+      test_exhaustion();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "reg_reset") begin
+      test_reg_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "bist") begin
+      test_bist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "bist_fault") begin
+      test_bist_fault();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
   end
 
 endmodule
