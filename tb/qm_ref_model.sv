@@ -13,6 +13,13 @@ package qm_ref_model;
   localparam int ADMISSION_CYCLES = 16;
   localparam int RELEASE_CYCLES = 24;
 
+  // A packet stays in admission for two slots after the cycle in which its
+  // last copy moves on, and a dequeue decides whether to take the head copy
+  // in the cycle that ends at its edge 7, four cycles before its descriptor
+  // is on the lane.
+  localparam int ADMISSION_TAIL_CYCLES = 4;
+  localparam int DECISION_TO_LANE = 4;
+
   // Enqueue word, in port bit order
   typedef struct packed {
     logic [47:0] bitmap;
@@ -132,6 +139,7 @@ package qm_ref_model;
     int free_descriptors;
     int remaining[int];
     int next_packet;
+    int last_move[int];
 
     // drop-cause counters; a whole-packet refusal whose cause the contract
     // leaves open (empty bitmap and no descriptor) is kept apart
@@ -145,6 +153,7 @@ package qm_ref_model;
     grant_t   grants[$];
     release_t releases[$];
     int       discarded;
+    int       maybe_grants;
 
     // the last packet's admission, kept to judge grants that overlap it
     packet_t  window_packet;
@@ -186,6 +195,7 @@ package qm_ref_model;
       free_nodes = NODES;
       free_descriptors = DESCRIPTORS;
       remaining.delete();
+      last_move.delete();
       count_threshold = 0;
       count_no_node = 0;
       count_no_descriptor = 0;
@@ -194,6 +204,7 @@ package qm_ref_model;
       grants.delete();
       releases.delete();
       discarded = 0;
+      maybe_grants = 0;
       window_open = 1'b0;
     endfunction
 
@@ -412,6 +423,9 @@ package qm_ref_model;
       entry.cycle = now;
       entry.maybe = maybe;
       entry.found_empty = found_empty;
+      if (maybe) begin
+        maybe_grants++;
+      end
       check_window_grant(q, now);
       grants.push_back(entry);
     endfunction
@@ -452,6 +466,19 @@ package qm_ref_model;
         error($sformatf("bench ordering: grant to queue 0x%02h in cycle %0d may change the admission of ptr 0x%06h",
                         q, now, window_packet.pointer));
       end
+    endfunction
+
+    // The cycle in which a packet's last copy moved on, seen as enq_ready
+    function void last_move_seen(int packet, int now);
+      last_move[packet] = now;
+    endfunction
+
+    // Whether a dequeue that decided in cycle `decision` finds the head copy
+    // of queue q out of admission
+    function bit head_admitted(int q, int decision);
+      int packet;
+      packet = queue_list[q][0].packet;
+      return last_move.exists(packet) && decision > last_move[packet] + ADMISSION_TAIL_CYCLES;
     endfunction
 
     // A release seen on the port
@@ -502,14 +529,16 @@ package qm_ref_model;
         return entry;
       end
 
-      // empty answer: allowed for an empty queue, or while the head is admitted
+      // empty answer: for an empty queue, or while the head copy's packet is
+      // still in admission
       if (word[63]) begin
         if (word[51:0] != '0) begin
           error($sformatf("cycle %0d: empty descriptor with bits 51:0 set: %s", now, describe(word)));
         end
-        if (queue_list[q].size() > 0 && entry.cycle > queue_list[q][0].enqueued_at + ADMISSION_CYCLES) begin
-          error($sformatf("cycle %0d: grant of cycle %0d found queue 0x%02h empty, but it holds %0d copies (head ptr 0x%06h enqueued in cycle %0d)",
-                          now, entry.cycle, q, queue_list[q].size(), queue_list[q][0].pointer, queue_list[q][0].enqueued_at));
+        if (queue_list[q].size() > 0 && head_admitted(q, now - DECISION_TO_LANE)) begin
+          error($sformatf("cycle %0d: grant of cycle %0d found queue 0x%02h empty, but it holds %0d copies (head ptr 0x%06h, last copy moved on in cycle %0d)",
+                          now, entry.cycle, q, queue_list[q].size(), queue_list[q][0].pointer,
+                          last_move[queue_list[q][0].packet]));
         end
         return entry;
       end
@@ -519,6 +548,10 @@ package qm_ref_model;
         return entry;
       end
       head = queue_list[q][0];
+      if (!head_admitted(q, now - DECISION_TO_LANE)) begin
+        error($sformatf("cycle %0d: dequeue took a copy of a packet still in admission (last copy moved on in cycle %0d): %s",
+                        now, last_move.exists(head.packet) ? last_move[head.packet] : -1, describe(word)));
+      end
       last = remaining[head.packet] == 1;
       expected = descriptor_of(head, last, q, slice);
       if (word != expected) begin
@@ -531,6 +564,7 @@ package qm_ref_model;
       remaining[head.packet]--;
       if (remaining[head.packet] == 0) begin
         remaining.delete(head.packet);
+        last_move.delete(head.packet);
         free_descriptors++;
       end
       return entry;

@@ -244,6 +244,7 @@ module qm_tb;
   int      last_transfer [SLICES];
   int      last_descriptor [SLICES];
   int      last_move [SLICES];
+  int      moving_packet [SLICES];
   int      ready_low_through [SLICES];
   int      next_pointer [SLICES];
   int      enqueue_mode = ENQUEUE_NONE;
@@ -309,6 +310,7 @@ module qm_tb;
       last_transfer[s] = -100;
       last_descriptor[s] = -100;
       last_move[s] = -100;
+      moving_packet[s] = -1;
       ready_low_through[s] = -100;
       next_pointer[s] = 0;
       credits[s] = 0;
@@ -448,6 +450,7 @@ module qm_tb;
       tokens[s].delete();
       in_queue[s] = 0;
       maybe_active[s] = 1'b0;
+      moving_packet[s] = -1;
     end
   endfunction
 
@@ -557,8 +560,16 @@ module qm_tb;
       if (enq_ready[i] && now <= ready_low_through[i]) begin
         fail($sformatf("cycle %0d: slice %0d enq_ready high while its packet still has a copy to move", now, i));
       end
+      // ready rises in the cycle whose edge moves the held packet's last copy on
+      if (enq_ready[i] && moving_packet[i] >= 0) begin
+        model[i].last_move_seen(moving_packet[i], now);
+        moving_packet[i] = -1;
+      end
       if (offered[i] && enq_ready[i]) begin
         outcome = model[i].enqueue(current[i], now, accepted_queues);
+        if (outcome.whole == 0) begin
+          moving_packet[i] = model[i].next_packet - 1;
+        end
         foreach (accepted_queues[k]) begin
           tokens[i].push_back('{queue: accepted_queues[k], ready: now + ADMISSION_CYCLES + 1});
         end
@@ -1655,12 +1666,53 @@ module qm_tb;
       end
     end
 
+    // A count register read takes an enqueue slot, so it can fall between
+    // the copies of a packet and keep the packet in admission a slot longer.
+    // Here it falls before the last copy, which is refused, while a grant
+    // waits on the accepted first copy. The transfer follows the read's
+    // request by 6 to 9 cycles, which meets that slot in both phases.
+    bitmap = group_bits(1, refused_bits[1]);
+    for (int lead = 6; lead < 10; lead++) begin
+      for (offset = 0; offset < 3; offset++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          count_read_between_copies(s, bitmap | group_to(0, qa[s], 0), lead, offset);
+          drain("count read between copies");
+        end
+      end
+    end
+
     for (int s = 0; s < SLICES; s++) begin
       check_free(s);
     end
     check_slice_counts(3);
     check_queue_counts(3, qa[3]);
     check_queue_counts(3, refused_queue[2]);
+  endtask
+
+  // A packet transferred `lead` cycles after the request of a read of an
+  // ACCEPTED count that no copy of it touches, and a grant to the queue of
+  // its first copy `offset` cycles after the transfer
+  task automatic count_read_between_copies(int s, logic [47:0] bitmap, int lead, int offset);
+    logic [31:0] data;
+    int counted;
+    int base;
+    counted = nth_queue(1'b0, 100 + s);
+    fork
+      begin
+        reg_read(slice_address(s, REG_ACCEPTED + 12'(counted)), data);
+        if (data !== 32'(model[s].accepted[counted])) begin
+          fail($sformatf("slice %0d ACCEPTED[0x%02h] read %0d between the copies of a packet, expected %0d", s, counted,
+                         data, model[s].accepted[counted]));
+        end
+      end
+      begin
+        wait (reg_req === 1'b1);
+        wait_cycles(lead);
+        base = cycle + 1;
+        offer(s, make_packet(s, bitmap, random_range(1, 2047), 2, 3), base);
+        grant_one(s, queue_of(0, bitmap[7:0]), base + offset);
+      end
+    join
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1724,11 +1776,12 @@ module qm_tb;
     check_status(overflow_slice, 1'b1);
     check_free(overflow_slice);
 
-    // then every other slice overflows too
+    // then every other slice overflows too, by one, two and three grants
+    // beyond a full grant queue
     base = cycle + 10;
     for (int s = 0; s < SLICES; s++) begin
       if (s != overflow_slice) begin
-        overflow_burst(s, base);
+        overflow_steps(s, base);
         base += 5;
       end
     end
@@ -1754,16 +1807,31 @@ module qm_tb;
     end
   endtask
 
-  // Grants that nothing answered were discarded; the credits must be whole again
+  task automatic overflow_steps(int s, int base);
+    for (int k = 0; k < 4; k++) begin
+      bundle_start();
+      for (int j = 0; j < ((k == 0) ? LANES : k); j++) begin
+        bundle_add(s, 16 + 4 * k + j);
+      end
+      bundle_push(base + k, (k == 0) ? GRANT_NORMAL : GRANT_MAYBE);
+    end
+  endtask
+
+  // Grants that nothing answered were discarded; the credits must be whole
+  // again. The grant queue takes at most two grants beyond its four in the
+  // three cycles after it fills.
   task automatic settle_overflow(int s);
     int discarded;
+    int extra;
     model[s].settle_maybe();
     maybe_active[s] = 1'b0;
     discarded = model[s].discarded;
+    extra = model[s].maybe_grants;
     model[s].discarded = 0;
-    $display("grant overflow: slice %0d discarded %0d of 12 grants without credit", s, discarded);
-    if (discarded < 8) begin
-      fail($sformatf("grant overflow: slice %0d discarded only %0d of 12 grants without credit", s, discarded));
+    model[s].maybe_grants = 0;
+    $display("grant overflow: slice %0d discarded %0d of %0d grants without credit", s, discarded, extra);
+    if (discarded < extra - 2) begin
+      fail($sformatf("grant overflow: slice %0d discarded only %0d of %0d grants without credit", s, discarded, extra));
     end
     if (credits[s] != CREDITS) begin
       fail($sformatf("grant overflow: slice %0d holds %0d credits after the burst", s, credits[s]));
@@ -1889,54 +1957,123 @@ module qm_tb;
       check_slice_counts(3);
       drain("profiles");
     end
+
+    // Headrooms of exactly 2^k bytes for k = 0 to 20, three on each slice:
+    // the threshold is 2^k above the length, so the first copy is accepted
+    // and the second takes the occupancy to the edge. A lost headroom bit
+    // refuses the second copy.
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 3; i++) begin
+        int k;
+        int length;
+        k = s + 8 * i;
+        if (k <= 20) begin
+          length = (k < 11) ? 1 << k : 2047;
+          mix_queues[i] = nth_queue(1'b1, 110 + 3 * s + i);
+          set_profile(s, mix_queues[i], 4 + i);
+          set_threshold(s, 4 + i, 1, (1 << k) + length);
+          for (int n = 0; n < 3; n++) begin
+            offer(s, make_packet(s, group_to(0, mix_queues[i], n % 2), length, 1, n), 0);
+          end
+        end
+      end
+    end
+    wait_idle(800, "headroom bits");
+    drain("headroom bits");
+
+    // Every profile of slice 1, written twice with complementary values and
+    // checked through admission. Profiles of odd parity refuse every copy
+    // of precedence 0 with a length, so one wrong bit of a queue's profile
+    // turns its copy's refusal into an acceptance or back.
+    for (int p = 0; p < 8; p++) begin
+      if (^3'(p)) begin
+        set_threshold(1, p, 0, 0);
+      end
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        set_profile(1, q, (pass == 0) ? q % 8 : 7 - q % 8);
+      end
+      for (int q = 8 * pass; q < 8 * pass + 8; q++) begin
+        check_reg(slice_address(1, REG_QUEUE_PROFILE + 12'(q)), 32'(model[1].profile[q]),
+                  $sformatf("slice 1 QUEUE_PROFILE[0x%02h]", q));
+      end
+      for (int q = 0; q < QUEUES; q++) begin
+        do begin
+          group = random_below(6);
+        end while (!group_reaches(group, q));
+        offer(1, make_packet(1, group_to(group, q, random_below(2)), random_range(1, 2047), 0, random_below(8)), 0);
+      end
+      wait_idle(1000, "profile table");
+      check_slice_counts(1);
+      drain("profile table");
+    end
   endtask
 
   // ---------------------------------------------------------------------------
-  // Running out of link nodes (slice 2) and descriptors (slice 5)
+  // Running out of link nodes (slice 2) and descriptors (every other slice)
+
+  function automatic logic [47:0] six_groups();
+    logic [47:0] bitmap;
+    bitmap = '0;
+    for (int g = 0; g < 6; g++) begin
+      bitmap |= group_bits(g, random_bits());
+    end
+    return bitmap;
+  endfunction
 
   task automatic test_exhaustion();
     int node_slice;
-    int descriptor_slice;
-    logic [47:0] bitmap;
     int q;
 
     start_functional();
     node_slice = 2;
-    descriptor_slice = 5;
 
     // 128 packets of six copies take all 768 nodes; 512 single copies take
     // every descriptor
     for (int i = 0; i < 128; i++) begin
-      bitmap = '0;
-      for (int g = 0; g < 6; g++) begin
-        bitmap |= group_bits(g, random_bits());
-      end
-      offer(node_slice, make_packet(node_slice, bitmap, random_range(0, 2047), random_below(4), random_below(8)), 0);
+      offer(node_slice, make_packet(node_slice, six_groups(), random_range(0, 2047), random_below(4), random_below(8)), 0);
     end
-    for (int i = 0; i < 512; i++) begin
-      offer(descriptor_slice, make_packet(descriptor_slice, group_bits(random_below(6), random_bits()),
-                                          random_range(0, 2047), random_below(4), random_below(8)), 0);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != node_slice) begin
+        for (int i = 0; i < 512; i++) begin
+          offer(s, make_packet(s, group_bits(random_below(6), random_bits()), random_range(0, 2047), random_below(4),
+                               random_below(8)), 0);
+        end
+      end
     end
     wait_idle(4000, "exhaustion fill");
     check_slice_counts(node_slice);
-    check_slice_counts(descriptor_slice);
+    check_slice_counts(5);
 
-    // no node: every copy refused and the buffer released; no descriptor:
-    // the packet refused whole
+    // No node: every copy refused and the buffer released. No descriptor:
+    // the packet refused whole, and the descriptors in use keep their
+    // contents.
     for (int i = 0; i < 3; i++) begin
-      bitmap = '0;
-      for (int g = 0; g < 6; g++) begin
-        bitmap |= group_bits(g, random_bits());
+      for (int s = 0; s < SLICES; s++) begin
+        offer(s, make_packet(s, six_groups(), random_range(1, 2047), random_below(4), random_below(8)), 0);
       end
-      offer(node_slice, make_packet(node_slice, bitmap, random_range(1, 2047), random_below(4), random_below(8)), 0);
-      offer(descriptor_slice, make_packet(descriptor_slice, bitmap, random_range(1, 2047), random_below(4),
-                                          random_below(8)), 0);
     end
-    offer(node_slice, make_packet(node_slice, group_bits(3, random_bits()), 0, 0, 0), 0);
-    offer(descriptor_slice, make_packet(descriptor_slice, group_bits(3, random_bits()), 0, 0, 0), 0);
+    for (int s = 0; s < SLICES; s++) begin
+      offer(s, make_packet(s, group_bits(3, random_bits()), 0, 0, 0), 0);
+    end
     wait_idle(400, "exhausted");
     check_slice_counts(node_slice);
-    check_slice_counts(descriptor_slice);
+    check_slice_counts(5);
+
+    // one node back at a time, taken at once by a single copy: two
+    // dequeues from each of 24 queues return nodes from many groups of the
+    // free list
+    for (int i = 0; i < 48; i++) begin
+      if (i % 2 == 0) begin
+        q = queue_to_drain(node_slice, cycle);
+      end
+      grant_one(node_slice, q, cycle + 4);
+      wait_idle(200, "single node return");
+      offer(node_slice, make_packet(node_slice, group_bits(random_below(6), random_bits()), random_range(0, 2047),
+                                    random_below(4), random_below(8)), 0);
+      wait_idle(200, "single node reuse");
+    end
 
     // three nodes back: a six-copy packet keeps its first three copies;
     // one descriptor back: one packet fits and the next is refused
@@ -1945,31 +2082,35 @@ module qm_tb;
       grant_one(node_slice, q, cycle + 4 + 2 * i);
       wait_idle(200, "node return");
     end
-    q = queue_to_drain(descriptor_slice, cycle);
-    grant_one(descriptor_slice, q, cycle + 4);
-    wait_idle(200, "descriptor return");
-    bitmap = '0;
-    for (int g = 0; g < 6; g++) begin
-      bitmap |= group_bits(g, random_bits());
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != node_slice) begin
+        q = queue_to_drain(s, cycle);
+        grant_one(s, q, cycle + 4 + s);
+      end
     end
-    offer(node_slice, make_packet(node_slice, bitmap, 64, 0, 0), 0);
-    offer(descriptor_slice, make_packet(descriptor_slice, group_bits(1, random_bits()) | group_bits(4, random_bits()),
-                                        64, 0, 0), 0);
-    offer(descriptor_slice, make_packet(descriptor_slice, group_bits(2, random_bits()), 64, 0, 0), 0);
+    wait_idle(200, "descriptor return");
+    offer(node_slice, make_packet(node_slice, six_groups(), 64, 0, 0), 0);
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != node_slice) begin
+        offer(s, make_packet(s, group_bits(1, random_bits()) | group_bits(4, random_bits()), 64, 0, 0), 0);
+        offer(s, make_packet(s, group_bits(2, random_bits()), 64, 0, 0), 0);
+      end
+    end
     wait_idle(400, "partial");
     check_slice_counts(node_slice);
-    check_slice_counts(descriptor_slice);
+    check_slice_counts(5);
 
     // drain, then ordinary traffic again
     drain("exhaustion");
     check_slice_counts(node_slice);
-    check_slice_counts(descriptor_slice);
+    check_slice_counts(5);
     enqueue_mode = ENQUEUE_WORKLOAD;
     grant_mode = GRANTS_WORKLOAD;
     wait_cycles(400);
     drain("recovery");
-    check_free(node_slice);
-    check_free(descriptor_slice);
+    for (int s = 0; s < SLICES; s++) begin
+      check_free(s);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2282,7 +2423,35 @@ module qm_tb;
     end
   endtask
 
-  task automatic run_bist(int fault_slice, int fault_memory, int fault_address);
+  // Faults the memory models were given, with the first failing address
+  // that BIST must report for each
+  typedef struct {
+    int slice;
+    int memory;
+    int address;
+  } bist_fault_t;
+
+  bist_fault_t bist_faults [$];
+
+  function automatic bit bist_slice_failed(int s);
+    foreach (bist_faults[i]) begin
+      if (bist_faults[i].slice == s) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] bist_result(int s, int m);
+    foreach (bist_faults[i]) begin
+      if (bist_faults[i].slice == s && bist_faults[i].memory == m) begin
+        return {1'b1, 23'h0, 8'(bist_faults[i].address)};
+      end
+    end
+    return 32'h0;
+  endfunction
+
+  task automatic run_bist();
     logic [31:0] data;
     logic [31:0] expected;
 
@@ -2305,29 +2474,28 @@ module qm_tb;
     reg_write_word(spine_address(REG_BIST_CTRL), 32'h1);
     wait_bist_done(8000);
     wait_cycles(4);
-    if (bist_fail !== (fault_slice >= 0)) begin
+    if (bist_fail !== (bist_faults.size() > 0)) begin
       fail($sformatf("bist_fail is %b", bist_fail));
     end
     expected = 32'h0000_00ff;
-    if (fault_slice >= 0) begin
-      expected[8 + fault_slice] = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      expected[8 + s] = bist_slice_failed(s);
     end
     check_reg(spine_address(REG_BIST_STATUS), expected, "BIST_STATUS");
     for (int s = 0; s < SLICES; s++) begin
       reg_read(slice_address(s, REG_STATUS), data);
-      if (data !== {29'h0, s == fault_slice, 1'b1, 1'b0}) begin
+      if (data !== {29'h0, bist_slice_failed(s), 1'b1, 1'b0}) begin
         fail($sformatf("slice %0d STATUS after BIST read 0x%08h", s, data));
       end
       for (int m = 0; m < 10; m++) begin
-        expected = (s == fault_slice && m == fault_memory) ? {1'b1, 23'h0, 8'(fault_address)} : 32'h0;
-        check_reg(slice_address(s, REG_BIST_RESULT + 12'(m)), expected,
+        check_reg(slice_address(s, REG_BIST_RESULT + 12'(m)), bist_result(s, m),
                   $sformatf("slice %0d BIST_RESULT %0d (%s)", s, m, MEMORY_NAMES[m]));
       end
     end
   endtask
 
   task automatic test_bist();
-    run_bist(-1, -1, 0);
+    run_bist();
 
     // core reset with bist_mode still high: the walk waits for bist_mode low
     core_reset_pulse(20, 1'b0);
@@ -2369,40 +2537,97 @@ module qm_tb;
     check_all_status(-1);
   endtask
 
+  // A fault name may be a common part of several memory names, as the
+  // memory models read it (u_link for all four link banks)
+  function automatic bit names_memory(string name, int m);
+    string full;
+    full = MEMORY_NAMES[m];
+    for (int i = 0; i + name.len() <= full.len(); i++) begin
+      if (full.substr(i, i + name.len() - 1) == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string spaced(string text);
+    for (int i = 0; i < text.len(); i++) begin
+      if (text.getc(i) == ",") begin
+        text.putc(i, " ");
+      end
+    end
+    return text;
+  endfunction
+
+  // A stored bit that keeps the complement of what is written fails the
+  // first read of its address in March C-. A mask bit stuck enabled passes
+  // March C-, whose writes are all unmasked, and fails the masked pass at
+  // its first address.
   task automatic test_bist_fault();
     string fault;
     string name;
-    int fault_slice;
-    int fault_address;
+    bist_fault_t entry;
     int fault_bit;
-    int fault_memory;
+    int restarted;
 
-    fault_slice = -1;
-    fault_memory = -1;
-    fault_address = 0;
-    if (!$value$plusargs("mem_fault=%s", fault)) begin
-      fail("bist_fault needs +mem_fault=SLICE,NAME,ADDRESS,BIT");
-    end else begin
-      for (int i = 0; i < fault.len(); i++) begin
-        if (fault.getc(i) == ",") begin
-          fault.putc(i, " ");
-        end
-      end
-      if ($sscanf(fault, "%d %s %d %d", fault_slice, name, fault_address, fault_bit) != 4) begin
+    if ($value$plusargs("mem_fault=%s", fault)) begin
+      if ($sscanf(spaced(fault), "%d %s %d %d", entry.slice, name, entry.address, fault_bit) != 4) begin
         fail($sformatf("can't read +mem_fault=%s", fault));
-      end
-      for (int m = 0; m < 10; m++) begin
-        if (MEMORY_NAMES[m] == name) begin
-          fault_memory = m;
+      end else begin
+        for (int m = 0; m < 10; m++) begin
+          if (names_memory(name, m)) begin
+            entry.memory = m;
+            bist_faults.push_back(entry);
+          end
         end
       end
-      if (fault_memory < 0) begin
-        fail($sformatf("+mem_fault names no memory: %s", name));
-      end
-      $display("BIST fault expected in slice %0d memory %0d (%s) at address %0d", fault_slice, fault_memory, name,
-               fault_address);
     end
-    run_bist(fault_slice, fault_memory, fault_address);
+    if ($value$plusargs("mem_mask_fault=%s", fault)) begin
+      if ($sscanf(spaced(fault), "%d %s %d", entry.slice, name, fault_bit) != 3) begin
+        fail($sformatf("can't read +mem_mask_fault=%s", fault));
+      end else begin
+        entry.address = 0;
+        for (int m = 6; m < 9; m++) begin
+          if (names_memory(name, m)) begin
+            entry.memory = m;
+            bist_faults.push_back(entry);
+          end
+        end
+      end
+    end
+    if (bist_faults.size() == 0) begin
+      fail("bist_fault needs +mem_fault=SLICE,NAME,ADDRESS,BIT or +mem_mask_fault=SLICE,NAME,BIT naming a memory");
+    end
+    foreach (bist_faults[i]) begin
+      $display("BIST fault expected in slice %0d memory %0d (%s) at address %0d", bist_faults[i].slice,
+               bist_faults[i].memory, MEMORY_NAMES[bist_faults[i].memory], bist_faults[i].address);
+    end
+    run_bist();
+
+    // A second start clears done, fail and every result at once, and the
+    // run finds the same faults again. The results are read back only while
+    // the run is still in its first write pass, where nothing can fail.
+    reg_write_word(spine_address(REG_BIST_CTRL), 32'h1);
+    restarted = cycle;
+    wait_cycles(8);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+      fail($sformatf("bist_done %b bist_fail %b just after a second start", bist_done, bist_fail));
+    end
+    check_reg(spine_address(REG_BIST_STATUS), 32'h0, "BIST_STATUS just after a second start");
+    foreach (bist_faults[i]) begin
+      if (cycle < restarted + 200) begin
+        check_reg(slice_address(bist_faults[i].slice, REG_BIST_RESULT + 12'(bist_faults[i].memory)), 32'h0,
+                  $sformatf("slice %0d BIST_RESULT %0d just after a second start", bist_faults[i].slice,
+                            bist_faults[i].memory));
+      end
+    end
+    wait_bist_done(8000);
+    wait_cycles(4);
+    foreach (bist_faults[i]) begin
+      check_reg(slice_address(bist_faults[i].slice, REG_BIST_RESULT + 12'(bist_faults[i].memory)),
+                bist_result(bist_faults[i].slice, bist_faults[i].memory),
+                $sformatf("slice %0d BIST_RESULT %0d after a second run", bist_faults[i].slice, bist_faults[i].memory));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2492,7 +2717,6 @@ module qm_tb;
 
   initial begin
     int limit_us;
-    string fault;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
