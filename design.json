@@ -52,7 +52,8 @@
       "+test=reg_reset",
       "+test=core_reset",
       "+test=bist",
-      "+test=bist_fault +mem_fault=3,u_link2,17,5",
+      "+test=bist_fault +mem_fault=4,u_link,17,5 +mem_mask_fault=2,u_qstate0,9",
+      "+test=bist_fault +mem_fault=1,u_,40,3 +mem_mask_fault=5,u_qstate1,30",
       "+test=random +seed=1"
     ]
   },

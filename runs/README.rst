@@ -150,3 +150,30 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - 0
      - 0 / 0
      - not read
+   * - 17_bench_revision
+     - both
+     - bench, coverage and mutants
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - 18_top_netlist_checks
+     - top
+     - netlist runs on the routed top
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - 19_slice_grid_over_srams
+     - slice
+     - sign-off, SIGNOFF FAIL (mutants)
+     - +77.8
+     - 0
+     - +10.0
+     - 0
+     - 0 / 0
+     - 3,947
