@@ -10,5 +10,9 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x
 read_def $::env(DEF)
 file mkdir [file dirname $::env(IMAGE)]
 
-# The supply straps would hide the cells.
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+# The supply straps would hide the cells. RESOLUTION is in um a pixel.
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
