@@ -113,7 +113,7 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) views-slice
 	$(MAKE) signoff-top
-	$(MAKE) netlist-checks
+	$(MAKE) netlist-checks netlist-top
 	$(MAKE) flat-timing clock-report
 
 # hand-off views: GDS, LEF, Liberty, netlists, parasitics and constraints of both levels
