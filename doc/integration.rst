@@ -6,7 +6,7 @@ The block is delivered as one hard macro, ``qm_top``, with the eight slices and 
 Views
 -----
 
-The Makefile builds these views from a clean checkout into build/.
+``make handoff`` builds these views from a clean checkout and collects them in build/handoff/, one folder for the top and one for the slice.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ The Makefile builds these views from a clean checkout into build/.
    * - LEF
      - outline, pins and obstructions of ``qm_top`` (M1 to M9), and the slice abstract
    * - Liberty
-     - one model per corner (SS for setup, FF for hold) with the port timing of the routed block
+     - one model per corner (SS, TT and FF) with the port timing of the routed block in functional mode, each written in a session of its own and without the constraints' input drivers
    * - netlist
      - the routed Verilog netlist of both levels, with scan stitched
    * - SPEF
@@ -78,7 +78,29 @@ Power
 
 The block's grid is an M8 and M9 mesh that drops through M7 to the M6 straps of the slices. The static drop is budgeted at 1% inside a slice and 2% in the top, 3% per rail in all. The SRAMs are estimated at 2.5 mW each, 200 mW for the 80 of them. The logic's share comes from the activity of the testbench's workload run.
 
-Not yet delivered
------------------
+Measured figures
+----------------
 
-The views, the measured cell counts, the timing and skew at each corner, the IR drop, the power, the chain lengths and the layout picture all come from the flow, and none of them has been produced yet. Their figures will be recorded in runs/ as each run completes. Until then the sizes in spec.rst are estimates, and any figure that rests on the typical-only SRAM views remains an estimate after that.
+The figures below come from the routed layouts and their sign-off runs, recorded in runs/ (records 18 to 21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 258.5 um by 628.8 um, slices 108.0 um by 148.5 um
+   * - cells
+     - 24,146 synthesized per slice, 1,852 in the spine
+   * - power, workload at TT
+     - 503 mW in all, 62.5 mW per slice
+   * - static drop
+     - 0.54% worst inside a slice, 1.86% worst in the top
+   * - clock insertion of ``clk_core`` at SS
+     - 420 to 453 ps over every flop and SRAM clock pin, 33 ps of skew
+   * - scan chains
+     - 64 slice chains of 605 flops, 4 top chains of 137 flops
+   * - ``deq0_valid`` clock to output
+     - 616 ps at SS, 448 ps at TT, 354 ps at FF
+
+The SRAM views are typical only, so every figure that rests on them (their timing at SS and FF, and their power) stays an estimate.

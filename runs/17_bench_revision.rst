@@ -128,11 +128,11 @@ run                                                                             
 ``+test=bist_fault +mem_fault=3,u_link2,17,5`` (the current run)                       none of these
 =====================================================================================  ==============================
 
-The run list in ``design.json`` and ``designs/qm_slice.json`` still has the single fault run, so these kills are not in the figures above. With the two runs in its place the list has twelve, the most allowed, and the survivors left are the five argued equivalent above.
+The figures above were made with the single fault run. The two runs have since replaced it in ``design.json`` and ``designs/qm_slice.json``, so the list has twelve, the most allowed. In the slice's whole sign-off run with them (record 21) only survivors 10, 12, 24 and 93 are left, the four argued equivalent above.
 
 What failed or was not checked
 ------------------------------
 
 No new check failed on the unmutated design. The strict admission window rests on the decision edge read from the specification's dequeue table. It held in all eleven runs, including the random run with 1,660 empty answers, but a later change of the dequeue pipeline's depth must change ``DECISION_TO_LANE`` in the model with it.
 
-Gate-level runs, which repeat every bench run on the netlists, were not run with this bench. The longer admission and multicast runs add about 40 us of simulation to each netlist run.
+Gate-level runs were not part of these checks. They repeat every bench run on the netlists in the whole sign-off runs of record 21, where all 24 pass at the slice.
