@@ -3,6 +3,8 @@ Runs
 
 One row per run that decided something. Slack in ps at SS for setup and at FF for hold; overflow is the global router's at the end of its rounds; DRC counts the router's markers, then the sign-off deck's. Area is the standard-cell area without macros.
 
+``signoff.csv`` is generated: the sign-off command writes it in a whole run with ``--record`` (record 21), and each later whole run compares its main figures with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -177,3 +179,21 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - 0
      - 0 / 0
      - 3,947
+   * - 20_top_second_pass
+     - top
+     - sign-off, SIGNOFF OPEN (levels, record)
+     - +25.4
+     - 0
+     - +9.3
+     - 0
+     - 0 / 0
+     - 968
+   * - 21_whole_runs_recorded
+     - both
+     - sign-off, SIGNOFF PASS at both levels
+     - +77.8 slice, +25.4 top
+     - 0
+     - +10.0 slice, +9.3 top
+     - 0
+     - 0 / 0
+     - 3,947 slice, 968 top

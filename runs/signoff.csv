@@ -1,0 +1,34 @@
+name,figure,value
+qm_slice,bench_dequeue_latency_cycles,11
+qm_slice,bench_slice_dequeue_mops,415
+qm_slice,bench_slice_enqueue_mops,415
+qm_slice,bench_slice_packet_mops,307
+qm_slice,cell_area_um2,3947.05
+qm_slice,core_area_um2,15488.6
+qm_slice,die_area_um2,16038
+qm_slice,excepted_endpoints,0
+qm_slice,exceptions,8
+qm_slice,hold_slack_ns,0.010047
+qm_slice,period_ns,1.2047
+qm_slice,power_mw,62.4731
+qm_slice,setup_slack_ns,0.077773
+qm_slice,synth_cells,24146
+qm_slice,timed_endpoints,31747
+qm_slice,wire_length_um,176071
+qm_top,bench_dequeue_latency_cycles,11
+qm_top,bench_slice_dequeue_mops,415
+qm_top,bench_slice_enqueue_mops,415
+qm_top,bench_slice_packet_mops,307
+qm_top,cell_area_um2,967.937
+qm_top,core_area_um2,161316
+qm_top,die_area_um2,162551
+qm_top,excepted_endpoints,772
+qm_top,exceptions,15
+qm_top,hold_slack_ns,0.009317
+qm_top,max_delays_ns,11.2047
+qm_top,period_ns,1.2047
+qm_top,power_mw,503.231
+qm_top,setup_slack_ns,0.025388
+qm_top,synth_cells,1852
+qm_top,timed_endpoints,8853
+qm_top,wire_length_um,309067
