@@ -1,7 +1,9 @@
 # Moguer-QM build: synthesis, layout and checks of the slice and the top
 
 FLOW_HOME ?= /opt/orfs/flow
-THREADS   ?= 4
+# Thread counts are pinned, since a layout repeats exactly only at the same count: the
+# slice's recorded layout (runs/19) was made with 8, the top's (runs/20) with 4.
+THREADS   ?= 8
 BUILD     := build
 
 .PHONY: all

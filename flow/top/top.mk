@@ -6,7 +6,8 @@ include tools/top_flow.mk
 TOP_BUILD ?= build/top
 SLICE_VIEWS ?= build/slice/views
 SLICE_GDS ?= build/slice/final/qm_slice.gds
-TOP_THREADS ?= $(or $(THREADS),4)
+# the top's recorded layout (runs/20) was made with 4 threads, whatever THREADS says
+TOP_THREADS ?= 4
 
 # synthesis
 TOP_CELL_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*))
