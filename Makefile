@@ -110,13 +110,13 @@ include flow/flat/flat.mk
 .PHONY: signoff handoff
 
 # The slice first, since the top reads its views and its whole run; then the project's own
-# netlist, flat timing and clock checks.
+# netlist, flat timing and clock checks, and the area report.
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) views-slice
 	$(MAKE) signoff-top
 	$(MAKE) netlist-checks netlist-top
-	$(MAKE) flat-timing clock-report
+	$(MAKE) flat-timing clock-report area-report
 
 # hand-off views: GDS, LEF, Liberty, netlists, parasitics and constraints of both levels
 handoff: views-slice gds-top views-top
@@ -127,3 +127,18 @@ handoff: views-slice gds-top views-top
 	cp $(TOP_FINAL)/qm_top.gds $(TOP_FINAL)/qm_top.def $(TOP_FINAL)/qm_top.v $(TOP_FINAL)/qm_top.spef $(BUILD)/handoff/top
 	cp $(TOP_VIEWS)/qm_top.lef $(TOP_VIEWS)/qm_top_*.lib $(BUILD)/handoff/top
 	cp constraints/top/*.sdc $(BUILD)/handoff/top
+
+# ---------------------------------------------------------------- areas
+
+.PHONY: area-report
+
+# cell and macro area of both routed levels, for the run records
+area-report: $(SLICE_FINAL)/qm_slice.def $(TOP_FINAL)/qm_top.def $(SLICE_VIEWS)/qm_slice.lef
+	mkdir -p $(BUILD)/reports
+	DEF=$(SLICE_FINAL)/qm_slice.def FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash scripts/area_report.tcl > $(BUILD)/reports/area_slice.txt 2>&1 \
+	  || { tail $(BUILD)/reports/area_slice.txt; exit 1; }
+	DEF=$(TOP_FINAL)/qm_top.def SLICE_LEF=$(SLICE_VIEWS)/qm_slice.lef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash scripts/area_report.tcl > $(BUILD)/reports/area_top.txt 2>&1 \
+	  || { tail $(BUILD)/reports/area_top.txt; exit 1; }
+	grep -A20 '^design' $(BUILD)/reports/area_slice.txt $(BUILD)/reports/area_top.txt
