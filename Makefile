@@ -110,11 +110,13 @@ include flow/flat/flat.mk
 .PHONY: signoff handoff
 
 # The slice first, since the top reads its views and its whole run; then the project's own
-# netlist, flat timing and clock checks, and the area report.
+# netlist, flat timing and clock checks, and the area report. The slice's netlist checks
+# read the placed slice, which the routed layout does not need, so it is written first.
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) views-slice
 	$(MAKE) signoff-top
+	$(MAKE) place-slice
 	$(MAKE) netlist-checks netlist-top
 	$(MAKE) flat-timing clock-report area-report
 
