@@ -85,6 +85,9 @@ die area, um2                      16,038.0     162,551.3
 cells, taps and macros over core   54.0 %       80.4 %
 =================================  ===========  ===========
 
+The script ends with exit 1 where it reads no standard cell; it was seen to do so on a DEF
+without cells, and on a missing DEF.
+
 The slice's SRAMs: four fakeram7_256x32 (351.1 um2 each), three fakeram_256x64 (702.2),
 two fakeregfile_128x64 (280.9) and one fakeregfile_64x64 (234.1). The sign-off command's
 utilisation of the slice, 53.98 %, counts the tap cells as the table's last row does;
