@@ -62,8 +62,8 @@ Second DRC draw of the top::
             note: the deck ran on 328 of the die's 1638 windows; --seed draws others
             note: 381017 markers lie in 14 rules that stock blocks break too, and are not judged
 
-The two draws share windows. A count made once by hand, by the extent of each window's
-shapes in the two runs' window files, found about 128 shared, so about 528 of the 1,638
+The two draws overlap. A count made once by hand, by the extent of each window's
+shapes in the two runs' window files, found about 128 in common, so about 528 of the 1,638
 windows have been checked with no violation; that count's script is not in the project.
 
 Areas
