@@ -26,3 +26,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
+
+# Slice outline at 53% utilization: 3,947 um2 of logic cells and 4,307 um2 of SRAMs
+# over the core, with the 1.08 um core margin, as frozen
+[[goal]]
+figure = "die_area_um2"
+max = 16130
