@@ -13,12 +13,14 @@ TOP_THREADS ?= 4
 TOP_CELL_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*))
 TOP_RTL ?= $(wildcard rtl/common/qm_pkg.sv) $(filter-out rtl/common/qm_pkg.sv, $(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv))
 TOP_NETLIST = $(TOP_BUILD)/synth/qm_top.v
+# synthesis reads the functional constraints and the files they source, and no other mode's
+TOP_SYNTH_SDC = $(addprefix constraints/top/,func.sdc clocks.sdc environment.sdc ports.sdc crossings.sdc)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top gds-top picture-top early-top signoff-top
 
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(wildcard constraints/top/*.sdc) tools/top_synth.tcl $(SLICE_VIEWS)/qm_slice_SS.lib
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SYNTH_SDC) tools/top_synth.tcl $(SLICE_VIEWS)/qm_slice_SS.lib
 	mkdir -p $(@D) $(TOP_BUILD)/reports
 	TOP_LIBS="$(TOP_CELL_LIBS) $(SLICE_VIEWS)/qm_slice_SS.lib" TOP_RTL="$(TOP_RTL)" \
 	TOP_SDC=constraints/top/func.sdc TOP_NETLIST=$@ TOP_REPORTS=$(TOP_BUILD)/reports \
