@@ -14,9 +14,9 @@ FLAT_CLOCK_MODE ?= func
 FLAT_CLOCK_CORNERS ?= SS TT FF
 FLAT_PATHS ?= 10
 
-# Tie cells and a few port nets carry no parasitics at either level. Many
-# more drivers without them mean a SPEF that does not fit its netlist.
-FLAT_UNANNOTATED_LIMIT ?= 100
+# The drivers that may carry no parasitics, by name and each with its reason; any other
+# driver without them fails the run.
+FLAT_UNANNOTATED ?= flow/flat/unannotated.txt
 
 # limits of the specification, in ps
 FLAT_INSERTION_LIMIT ?= 595
@@ -87,10 +87,41 @@ $(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_session,$(word 1,$(subst _
 # Each session takes FLAT_THREADS, so they run one at a time under make -j too.
 .NOTPARALLEL: flat-timing clock-report
 
-flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(session)/result.tsv)
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(session)/result.tsv) $(FLAT_UNANNOTATED)
 	tclsh flow/flat/summary.tcl $(FLAT_BUILD) "$(FLAT_MODES)" "$(FLAT_CORNERS)" "$(FLAT_SESSIONS)" \
-	  $(FLAT_UNANNOTATED_LIMIT)
+	  $(FLAT_UNANNOTATED) "$(FLAT_SLICES)"
 
 clock-report: $(foreach corner,$(FLAT_CLOCK_CORNERS),$(FLAT_BUILD)/$(FLAT_CLOCK_MODE)_$(corner)/result.tsv)
 	tclsh flow/flat/clock_report.tcl $(FLAT_BUILD) $(FLAT_CLOCK_MODE) "$(FLAT_CLOCK_CORNERS)" \
 	  $(FLAT_INSERTION_LIMIT) $(FLAT_SKEW_LIMIT)
+
+# A damaged copy of the top netlist, whose first chain crosses from clk_core to clk_reg
+# without its lockup latch (the latch made a buffer), timed in shift mode at each corner.
+# The target fails unless each session finds a hold violation that ends at a scan input.
+FLAT_DAMAGED ?= $(FLAT_BUILD)_lockup_damaged
+
+# $(call flat_damaged_session,CORNER)
+define flat_damaged_session
+	@mkdir -p $(FLAT_DAMAGED)/shift_$(1)
+	@FLAT_TOP=$(FLAT_TOP) FLAT_MODE=shift FLAT_CORNER=$(1) FLAT_SLICES="$(FLAT_SLICES)" FLAT_PATHS=$(FLAT_PATHS) \
+	FLAT_LIBS="$(call flat_libs,$(1))" FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_TOP_NETLIST=$(FLAT_DAMAGED)/$(notdir $(FLAT_TOP_NETLIST)) \
+	FLAT_SLICE_SPEF=$(call flat_slice_spef,$(1)) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
+	FLAT_SDC=$(FLAT_SDC_DIR)/shift.sdc FLAT_OUT=$(FLAT_DAMAGED)/shift_$(1) \
+	  $(FLAT_TIMER) flow/flat/session.tcl > $(FLAT_DAMAGED)/shift_$(1)/session.log 2>&1 \
+	  || { echo "flat lockup damaged: the $(1) session did not run (see $(FLAT_DAMAGED)/shift_$(1)/session.log)"; exit 1; }
+	@caught=$$(awk -F'\t' '$$1 == "min" && $$3 < 0 && $$5 ~ /\/SI$$/ { print "hold", $$3, "ps from", $$4, "to", $$5 }' \
+	  $(FLAT_DAMAGED)/shift_$(1)/crossings.tsv); \
+	if [ -n "$$caught" ]; then echo "caught at $(1): $$caught"; \
+	else echo "NOT CAUGHT at $(1): no hold violation at a scan input (see $(FLAT_DAMAGED)/shift_$(1)/hold.rpt)"; exit 1; fi
+
+endef
+
+.PHONY: flat-lockup-damaged
+flat-lockup-damaged: $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) flow/flat/session.tcl scripts/lockup_bypass.py \
+    $(foreach corner,$(FLAT_CORNERS),$(call flat_libs,$(corner)) $(call flat_slice_spef,$(corner)) $(call flat_top_spef,$(corner))) \
+    $(FLAT_SDC_DIR)/shift.sdc
+	@rm -rf $(FLAT_DAMAGED) && mkdir -p $(FLAT_DAMAGED)
+	cd scripts && $(PYTHON) lockup_bypass.py --top-netlist $(abspath $(FLAT_TOP_NETLIST)) \
+	  --out $(abspath $(FLAT_DAMAGED))/$(notdir $(FLAT_TOP_NETLIST))
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_damaged_session,$(corner)))

@@ -118,6 +118,27 @@ set unannotated 0
 set partial 0
 regexp {Found (\d+) unannotated} $annotation -> unannotated
 regexp {Found (\d+) partially} $annotation -> partial
+# each unannotated driver with the number of load pins on its net
+set drivers [open $FLAT_OUT/unannotated.tsv w]
+set listing 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated} $line]} { set listing 1; continue }
+  if {[regexp {^Found} $line]} { set listing 0; continue }
+  set name [string trim $line]
+  if {!$listing || $name eq ""} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts "Error: unannotated driver $name is no pin"
+    exit 1
+  }
+  set loads 0
+  foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "input" && ![get_property $other is_hierarchical]} { incr loads }
+  }
+  foreach port [get_ports -quiet -of_objects [get_nets -of_objects $pin]] { incr loads }
+  puts $drivers "$name\t$loads"
+}
+close $drivers
 check_setup -verbose > $FLAT_OUT/check_setup.rpt
 
 # slack
@@ -135,6 +156,7 @@ report_checks -path_delay min -group_path_count $FLAT_PATHS -sort_by_slack -form
 report_checks -path_delay max -group_path_count 200 -format end -digits 2 > $FLAT_OUT/setup_ends.rpt
 report_checks -path_delay min -group_path_count 200 -format end -digits 2 > $FLAT_OUT/hold_ends.rpt
 report_clock_latency -digits 2 > $FLAT_OUT/clock_latency.rpt
+file delete $FLAT_OUT/lockup.rpt
 
 # Worst slack by where a path starts and ends: the spine, a slice, or a port.
 proc level {pin} {
@@ -166,6 +188,31 @@ foreach side {max min} {
   dict for {kind found} $worst { puts $crossings [join [concat $side [list $kind] $found] \t] }
 }
 close $crossings
+
+# The scan lockup latches, each with the worst setup and hold path into it and out of it
+set lockups [open $FLAT_OUT/lockup.tsv w]
+foreach latch [get_cells -quiet scan_lockup_*] {
+  set name [get_full_name $latch]
+  if {[llength [get_pins -quiet $name/D]] != 1 || [llength [get_pins -quiet $name/Q]] != 1} {
+    puts $lockups [join [list $name none none none [get_property $latch ref_name] -] \t]
+    continue
+  }
+  foreach way {in out} {
+    set through [expr {$way eq "in" ? [list -to [get_pins $name/D]] : [list -through [get_pins $name/Q]]}]
+    foreach side {max min} {
+      set paths [find_timing_paths -path_delay $side {*}$through -group_path_count 1]
+      if {[llength $paths] != 1} {
+        puts "Error: no $side path $way of $name"
+        exit 1
+      }
+      set path [lindex $paths 0]
+      puts $lockups [join [list $name $way [expr {$side eq "max" ? "setup" : "hold"}] [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+      report_checks -path_delay $side {*}$through -format full_clock_expanded -digits 2 >> $FLAT_OUT/lockup.rpt
+    }
+  }
+}
+close $lockups
 
 # clock arrival at every register and SRAM clock pin, early and late
 set clocks [open $FLAT_OUT/clocks.tsv w]

@@ -1,7 +1,54 @@
 # Summary of the flat sessions: slack by mode and corner, worst by crossing
-# usage: tclsh summary.tcl BUILD MODES CORNERS SESSIONS UNANNOTATED_LIMIT
+# usage: tclsh summary.tcl BUILD MODES CORNERS SESSIONS UNANNOTATED_LIST SLICES
 
-lassign $argv build modes corners sessions unannotated_limit
+lassign $argv build modes corners sessions unannotated_list slices
+
+# The drivers that may lack parasitics, by name, each slice entry once for every slice copy.
+set allowed {}
+set channel [open $unannotated_list]
+foreach line [split [read $channel] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line level pin
+  switch -- $level {
+    slice { foreach slice $slices { lappend allowed $slice/$pin } }
+    top { lappend allowed $pin }
+    default {
+      puts "flat timing: $unannotated_list: unknown level in '$line'"
+      exit 1
+    }
+  }
+}
+close $channel
+set allowed [lsort $allowed]
+if {![llength $allowed] || [llength $allowed] != [llength [lsort -unique $allowed]]} {
+  puts "flat timing: $unannotated_list lists no driver, or one twice"
+  exit 1
+}
+
+# The session's unannotated drivers against the list: each finding names a driver.
+proc parasitic_faults {file count partial} {
+  set faults {}
+  if {![file readable $file]} { return [list "no $file"] }
+  set found {}
+  foreach row [read_table $file] {
+    if {![llength $row]} continue
+    lassign $row name loads
+    lappend found $name
+    if {$name ni $::allowed} {
+      lappend faults "$name lacks parasitics and is not listed"
+    } elseif {$loads != 0} {
+      lappend faults "$name is listed as driving no load, but its net has $loads"
+    }
+  }
+  foreach name $::allowed {
+    if {$name ni $found} { lappend faults "$name is listed but carries parasitics" }
+  }
+  if {[llength $found] != $count} { lappend faults "$count unannotated drivers reported, [llength $found] read" }
+  if {$partial != 0} { lappend faults "$partial drivers partly annotated" }
+  return $faults
+}
+set parasitic_findings {}
 
 proc read_table {file} {
   set channel [open $file]
@@ -32,7 +79,9 @@ foreach session $sessions {
   dict with result {
     # Netlists are the same file at every corner; SPEFs may differ by corner.
     dict set versions [lrange $inputs 0 5] $session
-    if {$unannotated > $unannotated_limit} {
+    set faults [parasitic_faults $build/$session/unannotated.tsv $unannotated $partial]
+    foreach fault $faults { lappend parasitic_findings "$session: $fault" }
+    if {[llength $faults]} {
       set verdict "FAIL (parasitics)"
     } elseif {$session ni $judged} {
       set verdict "not judged"
@@ -78,6 +127,28 @@ proc table {channel head rows} {
   puts $channel $rule
 }
 
+# paths into and out of the scan lockup latches, in shift
+set lockup_rows {}
+foreach session $judged {
+  if {![string match shift_* $session]} continue
+  set file $build/$session/lockup.tsv
+  if {![file readable $file]} {
+    lappend missing $file
+    continue
+  }
+  set rows_before [llength $lockup_rows]
+  foreach row [read_table $file] {
+    if {![llength $row]} continue
+    lassign $row latch way check slack from to
+    if {$way eq "none"} {
+      lappend missing "$latch in $session, which is a $from and no latch"
+      continue
+    }
+    lappend lockup_rows [list $session $latch $way $check [ps $slack] $from $to]
+  }
+  if {[llength $lockup_rows] == $rows_before} { lappend missing "lockup latch paths in $file" }
+}
+
 set channel [open $build/summary.txt w]
 puts $channel "Flat timing of the top with every slice copy (ps)\n"
 table $channel {mode corner "setup WNS" "setup TNS" ends "hold WNS" "hold TNS" ends unannotated seconds verdict} $rows
@@ -91,7 +162,12 @@ foreach side {max min} {
   }
 }
 table $channel {check crossing slack session from to} $crossing_rows
-puts $channel "\nPaths: $build/MODE_CORNER/setup.rpt and hold.rpt. At most $unannotated_limit drivers may lack parasitics."
+if {[llength $lockup_rows]} {
+  puts $channel "\nScan lockup latches in shift: the worst path into each (ending at D) and out of it (through Q).\n"
+  table $channel {session latch path check slack from to} $lockup_rows
+}
+puts $channel "\nPaths: $build/MODE_CORNER/setup.rpt and hold.rpt. Drivers without parasitics: only the [llength $allowed]\nnamed in $unannotated_list, each with a net that has no load."
+foreach finding $parasitic_findings { puts $channel "Parasitics: $finding" }
 if {[llength $missing]} { puts $channel "\nMissing: [join $missing {, }]" }
 close $channel
 
