@@ -135,12 +135,14 @@ handoff: views-slice gds-top views-top
 .PHONY: area-report
 
 # cell and macro area of both routed levels, for the run records
-area-report: $(SLICE_FINAL)/qm_slice.def $(TOP_FINAL)/qm_top.def $(SLICE_VIEWS)/qm_slice.lef
+area-report: $(SLICE_FINAL)/qm_slice.def $(TOP_FINAL)/qm_top.def $(SLICE_VIEWS)/qm_slice.lef $(SLICE_NETLIST) $(TOP_NETLIST)
 	mkdir -p $(BUILD)/reports
-	DEF=$(SLICE_FINAL)/qm_slice.def FLOW_HOME=$(FLOW_HOME) \
+	DEF=$(SLICE_FINAL)/qm_slice.def SYNTH=$(SLICE_NETLIST) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash scripts/area_report.tcl > $(BUILD)/reports/area_slice.txt 2>&1 \
 	  || { tail $(BUILD)/reports/area_slice.txt; exit 1; }
-	DEF=$(TOP_FINAL)/qm_top.def SLICE_LEF=$(SLICE_VIEWS)/qm_slice.lef FLOW_HOME=$(FLOW_HOME) \
+	DEF=$(TOP_FINAL)/qm_top.def SYNTH=$(TOP_NETLIST) SLICE_LEF=$(SLICE_VIEWS)/qm_slice.lef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash scripts/area_report.tcl > $(BUILD)/reports/area_top.txt 2>&1 \
 	  || { tail $(BUILD)/reports/area_top.txt; exit 1; }
-	grep -A20 '^design' $(BUILD)/reports/area_slice.txt $(BUILD)/reports/area_top.txt
+	grep -A40 '^design' $(BUILD)/reports/area_slice.txt $(BUILD)/reports/area_top.txt
+	tclsh scripts/block_report.tcl $(BUILD)/reports/area_slice.txt $(BUILD)/reports/area_top.txt 8 \
+	  > $(BUILD)/reports/block.txt; status=$$?; cat $(BUILD)/reports/block.txt; exit $$status

@@ -1,7 +1,9 @@
-# Cell area and macro area of a routed level, read from its DEF.
-# Run by openroad with DEF (the layout), FLOW_HOME and, for the top, SLICE_LEF (the slice's
-# abstract) set. Standard cells are split into logic (every cell that is not filler, tap or
-# decap), tap cells, and filler and decap cells; macros are the SRAMs or, at the top, the slices.
+# Cell area and macro area of a routed level, read from its DEF, with the logic cells by
+# threshold voltage and by where they come from.
+# Run by openroad with DEF (the layout), SYNTH (the synthesized netlist), FLOW_HOME and, for
+# the top, SLICE_LEF (the slice's abstract) set. Standard cells are split into logic (every
+# cell that is not filler, tap or decap), tap cells, and filler and decap cells; macros are the
+# SRAMs or, at the top, the slices.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -23,7 +25,64 @@ proc area_um2 {width height} {
   expr {double($width) * $height / $dbu / $dbu}
 }
 
+# Where a logic cell comes from, by the name that the layout steps give the cells they add.
+# The first pattern that matches the instance name decides; a cell that none matches kept its
+# name from synthesis, perhaps resized.
+set origins {
+  {clock tree}                          {^(clkbuf_|clkload|clock_|.*_clock_buffer$)}
+  {port buffers}                        {^(input\d+|output\d+|port_buffer_)}
+  {repeaters for slew, load and length} {^(load_slew|max_length|max_cap|wire)\d+}
+  {timing repair buffers}               {^(rebuffer|split)\d+}
+  {timing repair gate remaps}           {^remap\d+}
+  {hold buffers}                        {^hold\d+}
+  {scan lockup latches}                 {^scan_lockup_}
+  {tie cells at slice inputs}           {^u_slice\d+_\d+$}
+}
+proc origin {name} {
+  foreach {label pattern} $::origins {
+    if {[regexp $pattern $name]} { return $label }
+  }
+  return synthesized
+}
+
+# Leaf cells of the synthesized netlist, each module counted once for every instance of it,
+# macros aside.
+proc module_cells {module} {
+  global synth_body synth_counted
+  if {[dict exists $synth_counted $module]} { return [dict get $synth_counted $module] }
+  set total 0
+  foreach {all type} [regexp -all -inline -line {^\s*([A-Za-z_][\w$]*)\s+\\?\S+\s*\(} [dict get $synth_body $module]] {
+    if {$type in {module input output inout wire assign}} continue
+    if {[dict exists $synth_body $type]} {
+      incr total [module_cells $type]
+    } elseif {![string match fake* $type]} {
+      incr total
+    }
+  }
+  dict set synth_counted $module $total
+  return $total
+}
+proc synthesized_cells {file top} {
+  global synth_body synth_counted
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set synth_body [dict create]
+  set synth_counted [dict create]
+  foreach {all name} [regexp -all -inline -line {^module\s+(\S+?)\s*\(} $text] {
+    set start [string first $all $text]
+    set stop [string first "\nendmodule" $text $start]
+    if {$stop < 0} { error "module $name in $file has no end" }
+    dict set synth_body $name [string range $text $start $stop]
+  }
+  if {![dict exists $synth_body $top]} { error "no module $top in $file" }
+  return [module_cells $top]
+}
+
 array set count {logic 0 tap 0 physical 0 macro 0}
+array set vt_count {R 0 L 0 SL 0}
+array set vt_area {R 0.0 L 0.0 SL 0.0}
+set origin_count [dict create]
 array set area {logic 0.0 tap 0.0 physical 0.0 macro 0.0}
 array set macro_kinds {}
 foreach inst [$block getInsts] {
@@ -42,6 +101,13 @@ foreach inst [$block getInsts] {
     set kind physical
   } else {
     set kind logic
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+      puts "FAIL  no threshold voltage in the name of [$master getName]"
+      exit 1
+    }
+    incr vt_count($vt)
+    set vt_area($vt) [expr {$vt_area($vt) + $a}]
+    dict incr origin_count [origin [$inst getName]]
   }
   incr count($kind)
   set area($kind) [expr {$area($kind) + $a}]
@@ -68,3 +134,23 @@ puts [format "core                %22.1f um2" $core_area]
 puts [format "die                 %22.1f um2" $die_area]
 puts [format "cells and macros over the core  %.1f %%" [expr {100.0 * ($area(logic) + $area(macro)) / $core_area}]]
 puts [format "cells, taps and macros over the core  %.1f %%" [expr {100.0 * ($area(logic) + $area(tap) + $area(macro)) / $core_area}]]
+
+# threshold voltages of the logic cells
+foreach vt {R L SL} label {RVT LVT SLVT} {
+  puts [format "logic cells %-7s %8d  %12.1f um2  %5.1f %% of the cells" $label $vt_count($vt) $vt_area($vt) \
+    [expr {100.0 * $vt_count($vt) / $count(logic)}]]
+}
+puts [format "SLVT share of logic cells  %.2f %%" [expr {100.0 * $vt_count(SL) / $count(logic)}]]
+
+# what the layout steps added to the synthesized netlist
+set synthesized [synthesized_cells $::env(SYNTH) [$block getName]]
+set kept [expr {[dict exists $origin_count synthesized] ? [dict get $origin_count synthesized] : 0}]
+puts [format "synthesized netlist %8d  cells, macros aside" $synthesized]
+puts [format "  kept in the layout  %8d" $kept]
+puts [format "  removed or merged   %8d" [expr {$synthesized - $kept}]]
+foreach {label pattern} $origins {
+  set n [expr {[dict exists $origin_count $label] ? [dict get $origin_count $label] : 0}]
+  puts [format "  added: %-36s %6d" $label $n]
+}
+puts [format "logic cells in the layout %8d  (%+.1f %% on the synthesized netlist)" $count(logic) \
+  [expr {100.0 * ($count(logic) - $synthesized) / $synthesized}]]
