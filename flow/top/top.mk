@@ -133,6 +133,20 @@ $(TOP_FINAL)/qm_top.gds: $(TOP_FINAL)/qm_top.def $(SLICE_GDS)
 
 picture-top: $(TOP_FINAL)/qm_top.def
 
+# The overview picture of the README: slices, their SRAMs, the logic cells of both levels and
+# the top's signal pins, drawn from the routed DEFs (doc/images/top_overview.png is a copy)
+TOP_OVERVIEW_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef \
+	fakeregfile_128x64.lef fakeregfile_64x64.lef) $(SLICE_VIEWS)/qm_slice.lef
+
+.PHONY: overview-top
+overview-top: $(TOP_BUILD)/reports/overview.png
+
+$(TOP_BUILD)/reports/overview.png: $(TOP_FINAL)/qm_top.def build/slice/final/qm_slice.def flow/top/overview.py
+	mkdir -p $(@D)
+	TOP_DEF=$(TOP_FINAL)/qm_top.def SLICE_DEF=build/slice/final/qm_slice.def LEFS="$(TOP_OVERVIEW_LEFS)" \
+	  IMAGE=$@ WIDTH=420 $(or $(PYTHON_EXE),python3) flow/top/overview.py
+
 # views for chip integration: abstract and one timing model a corner, each corner in a
 # session of its own, in functional mode and without the constraints' input drivers
 TOP_VIEWS = $(TOP_BUILD)/views
