@@ -25,9 +25,10 @@ draw 61 minutes side by side, the netlist runs, flat timing, clock and area repo
 A fault of ``make signoff`` found
 ---------------------------------
 
-``make signoff`` stopped after the top's whole run::
+``make signoff`` stopped after the top's whole run (the path, absolute in the log, is given
+here from the repository)::
 
-    make[1]: *** No rule to make target '/work/main/build/slice/placed.def', needed by 'build/netlist/qm_slice_placed.v'.  Stop.
+    make[1]: *** No rule to make target 'build/slice/placed.def', needed by 'build/netlist/qm_slice_placed.v'.  Stop.
 
 The slice's netlist checks read the placed slice, which the routed layout never writes to
 ``build/slice/placed.def``; in the earlier builds that file was left by ``make place-slice``.
