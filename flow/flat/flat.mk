@@ -125,3 +125,28 @@ flat-lockup-damaged: $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) flow/flat/session
 	cd scripts && $(PYTHON) lockup_bypass.py --top-netlist $(abspath $(FLAT_TOP_NETLIST)) \
 	  --out $(abspath $(FLAT_DAMAGED))/$(notdir $(FLAT_TOP_NETLIST))
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_damaged_session,$(corner)))
+
+# A damaged copy of the top's SPEF at FF with one more net's parasitics taken out, timed in
+# func mode. The target fails unless the summary refuses it for that net's driver.
+FLAT_SPEF_DAMAGED ?= $(FLAT_BUILD)_parasitics_damaged
+
+.PHONY: flat-parasitics-damaged
+flat-parasitics-damaged: $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) flow/flat/session.tcl flow/flat/summary.tcl \
+    scripts/spef_drop_net.py $(FLAT_UNANNOTATED) $(call flat_libs,FF) $(call flat_slice_spef,FF) $(call flat_top_spef,FF)
+	@rm -rf $(FLAT_SPEF_DAMAGED) && mkdir -p $(FLAT_SPEF_DAMAGED)/func_FF
+	@net=$$($(PYTHON) scripts/spef_drop_net.py $(call flat_top_spef,FF) --out $(FLAT_SPEF_DAMAGED)/top_FF.spef) \
+	  && echo "parasitics of net $$net taken out of $(call flat_top_spef,FF)"
+	@FLAT_TOP=$(FLAT_TOP) FLAT_MODE=func FLAT_CORNER=FF FLAT_SLICES="$(FLAT_SLICES)" FLAT_PATHS=$(FLAT_PATHS) \
+	FLAT_LIBS="$(call flat_libs,FF)" FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_SLICE_SPEF=$(call flat_slice_spef,FF) FLAT_TOP_SPEF=$(FLAT_SPEF_DAMAGED)/top_FF.spef \
+	FLAT_SDC=$(FLAT_SDC_DIR)/func.sdc FLAT_OUT=$(FLAT_SPEF_DAMAGED)/func_FF \
+	  $(FLAT_TIMER) flow/flat/session.tcl > $(FLAT_SPEF_DAMAGED)/func_FF/session.log 2>&1 \
+	  || { echo "flat parasitics damaged: the session did not run (see $(FLAT_SPEF_DAMAGED)/func_FF/session.log)"; exit 1; }
+	@if tclsh flow/flat/summary.tcl $(FLAT_SPEF_DAMAGED) func FF func_FF $(FLAT_UNANNOTATED) "$(FLAT_SLICES)" \
+	    > $(FLAT_SPEF_DAMAGED)/summary.log 2>&1; then \
+	  echo "NOT CAUGHT: the summary passed (see $(FLAT_SPEF_DAMAGED)/summary.log)"; exit 1; \
+	elif grep -q 'lacks parasitics and is not listed' $(FLAT_SPEF_DAMAGED)/summary.log; then \
+	  echo "caught: $$(grep -m 1 'lacks parasitics and is not listed' $(FLAT_SPEF_DAMAGED)/summary.log)"; \
+	else \
+	  echo "FAILED OTHERWISE (see $(FLAT_SPEF_DAMAGED)/summary.log)"; exit 1; \
+	fi

@@ -189,9 +189,10 @@ foreach side {max min} {
 }
 close $crossings
 
-# The scan lockup latches, each with the worst setup and hold path into it and out of it
+# The scan lockup latches in shift, each with the worst setup and hold path into it and out
+# of it. The other modes time no hold check across them, since they do not shift.
 set lockups [open $FLAT_OUT/lockup.tsv w]
-foreach latch [get_cells -quiet scan_lockup_*] {
+foreach latch [expr {$FLAT_MODE eq "shift" ? [get_cells -quiet scan_lockup_*] : {}}] {
   set name [get_full_name $latch]
   if {[llength [get_pins -quiet $name/D]] != 1 || [llength [get_pins -quiet $name/Q]] != 1} {
     puts $lockups [join [list $name none none none [get_property $latch ref_name] -] \t]
