@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, and S1 to S4 from the second review. No requirement was eased.
+Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, and H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,23 @@ Each row is a fault that a review found by working a concrete case through the d
      - The precomputed headroom wraps when the threshold is below the length. With a 1,000-byte threshold a 1,500-byte packet is accepted, and a threshold of 0 accepts nearly everything.
      - The subtraction's borrow is registered beside the headroom and forces a refusal.
      - bench run admission (thresholds of 0, length minus 1 and length)
+   * - H1
+     - serious
+     - The shift constraints took in the functional crossing exceptions, so every path between ``clk_core`` and ``clk_reg`` lost its hold check and had its setup bounded by one period with clock latency ignored. The only paths that shift uses between the clocks run through the two lockup latches of the first top chain, whose purpose is hold across the two trees, and no timing run saw their margin: a chain crossing without its latch would have passed timing.
+     - In shift the two clocks are one synchronous pair: setup and hold with clock latency on every path between them, and 2 ns of phase tolerance at the pins added to the uncertainty between them. Only the register port's D-pin crossings, which no shift edge captures, lose their hold check, with that reason.
+     - sign-off of the top in shift at SS, TT and FF; flat timing's lockup table; ``make flat-lockup-damaged`` (runs/23)
+   * - H2
+     - minor
+     - Flat timing allowed 100 drivers without parasitics, and 24 were found unnamed in every session, so a SPEF that lost a real net's parasitics could pass.
+     - The 24 are named (three unused full-adder carry outputs in each slice copy), each checked to drive no load; any other driver without parasitics fails the run.
+     - ``make flat-parasitics-damaged`` (runs/23)
+   * - H3
+     - minor
+     - The SLVT share was given for the placed slice alone, while the limit counts the cells of the block.
+     - The area report counts threshold voltages on both routed levels and on the block of eight slices and the top.
+     - ``make area-report`` (runs/23)
+   * - H4
+     - minor
+     - The specification's cell table showed placed counts of earlier layouts, and did not say what the layout adds to the synthesized netlists, 20% over the requirements' estimate in all.
+     - The slice's planned size follows its routed count, and the area report names each added cell by the layout step that added it.
+     - ``make area-report`` (runs/23)

@@ -34,7 +34,7 @@ The block is a tall rectangle of 258.5 um by 628.8 um. Each ingress pipe abuts t
 Clocks and resets
 -----------------
 
-``clk_core`` must come from the same source as the pipes and the cell builders, at 830.08 MHz. ``clk_reg`` is 200 MHz and may be asynchronous to it. In shift mode both clocks run at 100 MHz and in phase. ``rst_core_n`` and ``rst_reg_n`` are active low and are synchronized inside the block, so each must be held low for at least two edges of its own clock while that clock runs.
+``clk_core`` must come from the same source as the pipes and the cell builders, at 830.08 MHz. ``clk_reg`` is 200 MHz and may be asynchronous to it. In shift mode both clocks run at 100 MHz and in phase, their edges at the pins within 2 ns of each other; the shift constraints time the paths between them with that tolerance. ``rst_core_n`` and ``rst_reg_n`` are active low and are synchronized inside the block, so each must be held low for at least two edges of its own clock while that clock runs.
 
 The reset sequence for functional use is the following.
 
@@ -59,7 +59,7 @@ BIST
 Scan
 ----
 
-``scan_mode`` is held high for the whole test. It keeps the clock gates open and passes the reset pins straight to the logic. ``scan_en`` selects shift, and in shift both clocks run at 100 MHz in phase. The block has 68 chains.
+``scan_mode`` is held high for the whole test. It keeps the clock gates open and passes the reset pins straight to the logic. ``scan_en`` selects shift, and in shift both clocks run at 100 MHz in phase, within 2 ns of each other at the pins. The block has 68 chains.
 
 .. list-table::
    :header-rows: 1

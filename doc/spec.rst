@@ -8,7 +8,7 @@ Several ideas come from the reference documents. Store-once multicast and linked
 Levels and floorplan
 --------------------
 
-The block is built in two levels. The slice ``qm_slice`` holds the queues of one ingress pipe in about 22,000 cells and ten SRAMs. It is hardened once and placed eight times, as ``u_slice0`` to ``u_slice7``. The top ``qm_top`` holds the slices and the spine, which steers grants, merges dequeued descriptors and carries the register bus, BIST control and reset distribution.
+The block is built in two levels. The slice ``qm_slice`` holds the queues of one ingress pipe in about 27,400 logic cells as routed (the requirements estimated 22,000; see Cells, power and voltage thresholds) and ten SRAMs. It is hardened once and placed eight times, as ``u_slice0`` to ``u_slice7``. The top ``qm_top`` holds the slices and the spine, which steers grants, merges dequeued descriptors and carries the register bus, BIST control and reset distribution.
 
 Slice
 ~~~~~
@@ -34,6 +34,10 @@ In its own orientation the slice has its outer edge east and its spine edge west
      - fakeram7_256x32 (link bank 3), 2 x fakeregfile_128x64, fakeregfile_64x64
      - 8.36
      - 137.2
+
+.. image:: images/slice_final.png
+   :width: 240
+   :alt: the routed slice in its own orientation: three SRAM columns on its outer edge, logic towards the spine
 
 Logic fills the 58 um between the inner column and the spine edge. Enqueue and release pins are on the outer edge and reach the logic over the macros on M5 and M6. Grant, descriptor, register, BIST, scan, clock and reset pins are on the spine edge, with the clock pin at mid-height. The outline is 108.0 um by 148.5 um, fixed after the first synthesis (see Cells, power and voltage thresholds). The slice routes M1 to M6 and its supply pins are its M6 straps.
 
@@ -272,7 +276,7 @@ Every macro input passes through a collar, one 2:1 mux between the functional an
 Scan
 ----
 
-Scan flip-flops replace every flop after the floorplan, and the chains are stitched by location after global placement. Each slice has eight chains balanced within one flop, on its ports ``scan_in[7:0]`` and ``scan_out[7:0]``, and the chains are identical in both orientations. The top's own flops form four balanced chains. Top scan bit 8s+k is chain k of slice s, and bits 64 to 67 are the top chains. A lockup latch separates the two clock domains where a chain crosses them. ``scan_mode`` holds the clock gates open and makes the resets controllable from their pins. In shift mode both clocks run at 100 MHz in phase.
+Scan flip-flops replace every flop after the floorplan, and the chains are stitched by location after global placement. Each slice has eight chains balanced within one flop, on its ports ``scan_in[7:0]`` and ``scan_out[7:0]``, and the chains are identical in both orientations. The top's own flops form four balanced chains. Top scan bit 8s+k is chain k of slice s, and bits 64 to 67 are the top chains. A lockup latch separates the two clock domains where a chain crosses them. ``scan_mode`` holds the clock gates open and makes the resets controllable from their pins. In shift mode both clocks run at 100 MHz in phase, their edges within 2 ns of each other at the pins. A lockup latch is open while its launching clock is low, so the first flop of the other domain has half a period of hold margin. Shift-mode timing takes the two clocks as one synchronous pair, with setup and hold checked on every path between them and the 2 ns added to the uncertainty between them.
 
 Throughput
 ----------
@@ -316,17 +320,37 @@ The logic of about 22,000 cells was estimated at 2,900 um2, which at 53% utiliza
 Cells, power and voltage thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The requirements estimated the slice at about 22,000 cells and the block at about 191,000 as placed. The table gives the logic cells (tap, filler and decap cells aside) of the synthesized netlists and of the routed layouts (runs/23), counted by the area report (``make area-report``). The slice's planned size is corrected from the estimate to its routed count of about 27,400 cells, as the spine's was, and no logic is added or taken away to meet an estimate.
+
 =====================  ====================  ==============  =============
-part                   requirements (cells)  synthesized     placed
+part                   requirements (cells)  synthesized     routed
 =====================  ====================  ==============  =============
-slice, each of eight   22,000                24,146          27,485
-spine                  15,000                1,848           6,572
-block                  191,000               195,016         226,452
+slice, each of eight   22,000                24,146          27,387
+spine                  15,000                1,860           9,691
+block                  191,000               195,028         228,787
 =====================  ====================  ==============  =============
 
-The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000. The spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000, and placement adds mostly repeaters on the spine wires and port buffers (review R10). That estimate is corrected here, and no logic is added to reach a size. The counts and the choice of pool size are recorded in runs/.
+The synthesized block is 2% over the requirements' estimate, and the layout steps add the rest of the 20%. The area report names each cell by the step that added it (the flow names the cells it adds by their purpose), and a cell that kept its synthesized name counts as synthesized even where it was resized:
 
-Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells. The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
+=====================================  =======  =======  ========
+cells                                  slice    top      block
+=====================================  =======  =======  ========
+synthesized netlist                    24,146   1,860    195,028
+removed or merged in the layout        -278     -38      -2,262
+hold buffers                           1,605    323      13,163
+timing repair buffers                  1,386    1,890    12,978
+repeaters for slew, load and length    5        4,079    4,119
+port buffers                           313      1,441    3,945
+clock tree                             126      67       1,075
+timing repair gate remaps              84       37       709
+tie cells at slice inputs              0        30       30
+scan lockup latches                    0        2        2
+routed layout                          27,387   9,691    228,787
+=====================================  =======  =======  ========
+
+In the slice, 1,407 of the 1,605 hold buffers drive a flop's scan input: a chain links neighbouring flops over short wires, and layout repairs their hold with the scan enable free (the layout constraints of each level). The spine grows five times: its synthesized logic is small, but it spans the 628.8 um height of the die between the slices' spine edges and the ports at its ends, so the repair of slew, load and wire length adds 4,079 repeaters, and its 1,464 signal pins take 1,441 port buffers. The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000 (runs/10); the spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000 (review R10).
+
+Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells of the block. The area report counts them on the routed layouts (runs/23): SLVT is 671 of the slice's 27,387 logic cells (2.45%), none of the top's 9,691, and 5,368 of the block's 228,787 (2.35%). The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
 
 Port budgets
 ~~~~~~~~~~~~
