@@ -119,6 +119,7 @@ signoff:
 	$(MAKE) place-slice
 	$(MAKE) netlist-checks netlist-top
 	$(MAKE) flat-timing clock-report area-report
+	$(MAKE) flat-lockup-damaged flat-parasitics-damaged
 
 # hand-off views: GDS, LEF, Liberty, netlists, parasitics and constraints of both levels
 handoff: views-slice gds-top views-top
