@@ -46,7 +46,7 @@ proc origin {name} {
 }
 
 # Leaf cells of the synthesized netlist, each module counted once for every instance of it,
-# macros aside.
+# macros (SRAMs, and the slices in the top) aside.
 proc module_cells {module} {
   global synth_body synth_counted
   if {[dict exists $synth_counted $module]} { return [dict get $synth_counted $module] }
@@ -55,9 +55,11 @@ proc module_cells {module} {
     if {$type in {module input output inout wire assign}} continue
     if {[dict exists $synth_body $type]} {
       incr total [module_cells $type]
-    } elseif {![string match fake* $type]} {
-      incr total
+      continue
     }
+    set master [[ord::get_db] findMaster $type]
+    if {$master eq "NULL"} { error "cell $type of the synthesized netlist is in no LEF" }
+    if {![$master isBlock]} { incr total }
   }
   dict set synth_counted $module $total
   return $total
