@@ -326,8 +326,8 @@ The requirements estimated the slice at about 22,000 cells and the block at abou
 part                   requirements (cells)  synthesized     routed
 =====================  ====================  ==============  =============
 slice, each of eight   22,000                24,146          27,387
-spine                  15,000                1,860           9,691
-block                  191,000               195,028         228,787
+spine                  15,000                1,852           9,691
+block                  191,000               195,020         228,787
 =====================  ====================  ==============  =============
 
 The synthesized block is 2% over the requirements' estimate, and the layout steps add the rest of the 20%. The area report names each cell by the step that added it (the flow names the cells it adds by their purpose), and a cell that kept its synthesized name counts as synthesized even where it was resized:
@@ -335,8 +335,8 @@ The synthesized block is 2% over the requirements' estimate, and the layout step
 =====================================  =======  =======  ========
 cells                                  slice    top      block
 =====================================  =======  =======  ========
-synthesized netlist                    24,146   1,860    195,028
-removed or merged in the layout        -278     -38      -2,262
+synthesized netlist                    24,146   1,852    195,020
+removed or merged in the layout        -278     -30      -2,254
 hold buffers                           1,605    323      13,163
 timing repair buffers                  1,386    1,890    12,978
 repeaters for slew, load and length    5        4,079    4,119
