@@ -206,3 +206,12 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - 0
      - 0 / 0
      - 3,947 slice, 968 top
+   * - 23_shift_crossings_and_counts
+     - both
+     - shift timed across the lockup latches, slice outline goal, SIGNOFF PASS at both levels
+     - +77.8 slice, +25.4 top
+     - 0
+     - +10.0 slice, +9.3 top
+     - 0
+     - 0 / 0
+     - 3,947 slice, 968 top

@@ -22,10 +22,10 @@ qm_top,bench_slice_packet_mops,307
 qm_top,cell_area_um2,967.937
 qm_top,core_area_um2,161316
 qm_top,die_area_um2,162551
-qm_top,excepted_endpoints,772
-qm_top,exceptions,15
+qm_top,excepted_endpoints,684
+qm_top,exceptions,17
 qm_top,hold_slack_ns,0.009317
-qm_top,max_delays_ns,11.2047
+qm_top,max_delays_ns,1.2047
 qm_top,period_ns,1.2047
 qm_top,power_mw,503.231
 qm_top,setup_slack_ns,0.025388
