@@ -11,8 +11,8 @@ Commands
 --------
 
 The slice's whole run at commit 9833ce0 (the limits with the outline goal), the top's at
-commit 98a8d88 (the shift constraints of commit 7861443), then the project's own checks on
-the same layouts::
+commit a753cf9 (the shift constraints of commit 7861443), then the project's own checks on
+the same layouts with the scripts of commit d944b1a::
 
     signoff run signoff/qm_slice.toml -j 8 --out build/signoff/qm_slice_full
     signoff run signoff/qm_top.toml -j 8 --record --out build/signoff/qm_top_full
