@@ -6,6 +6,13 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
 BUILD     := build
 
+# Committed files whose content is unchanged since the last make get back the date that make
+# saw then (scripts/source_dates.py), so that a stage is redone when an input's content
+# changes, and not when a fresh checkout gives every file a new date.
+ifeq ($(MAKELEVEL),0)
+SOURCE_DATES := $(shell python3 scripts/source_dates.py $(BUILD)/.source_dates)
+endif
+
 .PHONY: all
 all: place-slice
 
