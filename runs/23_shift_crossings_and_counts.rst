@@ -211,5 +211,11 @@ What was not done
 The 2 ns phase tolerance is a requirement on the tester that the specification now states;
 no tester figure was given to the project. The lockup latch paths at the top alone are the
 sign-off command's shift figures; they were listed path by path only in flat timing. The
-hold buffers' loads were counted once by a script that is not in the project. make compares
-file dates, not contents, so a fresh checkout redoes every stage.
+hold buffers' loads were counted once by a script that is not in the project.
+
+After these runs, ``scripts/source_dates.py`` (commit 77c1c8f) runs at the start of each
+make: a committed file whose SHA-256 equals the one recorded at the last make gets that
+make's date back. Seen once: a source of the slice's synthesis touched without a change got
+its date back and ``make -q`` found the synthesized netlist up to date; the same file with
+one line added made it out of date. Products of the build are still compared by date, so a
+stage whose input was rebuilt with the same content is redone.
