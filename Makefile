@@ -111,10 +111,11 @@ bist-unit:
 	BUILD_DIR=$(BUILD)/bist tests/bist/run.sh
 include tests/netlist/netlist.mk
 include flow/flat/flat.mk
+include handoff/handoff.mk
 
 # ---------------------------------------------------------------- sign-off of every level
 
-.PHONY: signoff handoff
+.PHONY: signoff
 
 # The slice first, since the top reads its views and its whole run; then the project's own
 # netlist, flat timing and clock checks, and the area report. The slice's netlist checks
@@ -127,16 +128,6 @@ signoff:
 	$(MAKE) netlist-checks netlist-top
 	$(MAKE) flat-timing clock-report area-report
 	$(MAKE) flat-lockup-damaged flat-parasitics-damaged
-
-# hand-off views: GDS, LEF, Liberty, netlists, parasitics and constraints of both levels
-handoff: views-slice gds-top views-top
-	mkdir -p $(BUILD)/handoff/slice $(BUILD)/handoff/top
-	cp $(SLICE_VIEWS)/qm_slice.lef $(SLICE_VIEWS)/qm_slice_*.lib $(SLICE_VIEWS)/qm_slice.v \
-	  $(SLICE_VIEWS)/qm_slice.spef $(SLICE_VIEWS)/qm_slice.gds $(BUILD)/handoff/slice
-	cp constraints/slice/*.sdc $(BUILD)/handoff/slice
-	cp $(TOP_FINAL)/qm_top.gds $(TOP_FINAL)/qm_top.def $(TOP_FINAL)/qm_top.v $(TOP_FINAL)/qm_top.spef $(BUILD)/handoff/top
-	cp $(TOP_VIEWS)/qm_top.lef $(TOP_VIEWS)/qm_top_*.lib $(BUILD)/handoff/top
-	cp constraints/top/*.sdc $(BUILD)/handoff/top
 
 # ---------------------------------------------------------------- areas
 
