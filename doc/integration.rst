@@ -6,25 +6,39 @@ The block is delivered as one hard macro, ``qm_top``, with the eight slices and 
 Views
 -----
 
-``make handoff`` builds these views from a clean checkout and collects them in build/handoff/, one folder for the top and one for the slice.
+``make handoff`` builds these views after ``make signoff`` and collects them in build/handoff/, one folder for the top and one for the slice. ``MANIFEST.rst`` beside them lists every file with its size, its checksum, what it holds and the run that made it, and names the commit it was built from.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
+     - top (``top/``)
+     - slice (``slice/``)
    * - GDS
-     - the assembled layout of the top with the eight slices merged in
+     - the assembled layout, with the eight slices and their 80 SRAMs merged in
+     - the slice with its ten SRAMs
    * - LEF
-     - outline, pins and obstructions of ``qm_top`` (M1 to M9), and the slice abstract
+     - outline, pins and obstructions on M1 to M9
+     - the slice abstract, M1 to M6
    * - Liberty
-     - one model per corner (SS, TT and FF) with the port timing of the routed block in functional mode, each written in a session of its own and without the constraints' input drivers
+     - one model per corner (SS, TT, FF) of the routed block in mode func
+     - the same for the slice
    * - netlist
-     - the routed Verilog netlist of both levels, with scan stitched
+     - the routed netlist, scan stitched, with the slices as instances of ``qm_slice``
+     - the routed netlist of the slice
    * - SPEF
-     - extracted parasitics of the top and of the slice, one file per corner
+     - one file per corner, from the sign-off run's extraction
+     - the same for the slice
    * - SDC
-     - constraints per mode (func, bist, shift)
+     - one file per mode (func, bist, shift)
+     - one file per mode, with the port budgets below
+   * - pin map
+     - ``qm_top_pin_map.rst`` and ``.csv``: the test pins and chains (see Test)
+     -
+
+Each Liberty model was written in a timing session of its own corner, from constraints without the input drivers, so the FF model carries the fast clock-to-output. The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction. Each SDC file is the mode's constraints in one file. Its port delays count from the clock arrival at one named register clock pin, the register nearest the mean arrival of the routed clock tree, in place of the sign-off command's clock arrival procedure that the project's constraints call. Both the project's constraints and the written file are timed on the routed level at SS when the file is written, and they must give the same worst setup and hold slack.
+
+``make handoff`` then reads the views as an integrator would (``make handoff-read``): the top's LEF and Liberty, and the slice's, each linked in a small wrapper and timed at every corner, and the GDS's cell tree counted. ``read/summary.txt`` gives what was read and what was not.
 
 Placement
 ---------
@@ -46,20 +60,92 @@ The reset sequence for functional use is the following.
 
 The scheduler must take its credits to zero whenever it asserts ``rst_core_n``, because a core reset discards the grant queues.
 
+Slice budgets
+-------------
+
+Each slice is timed alone against port budgets, counted from the mean clock arrival at its registers. The outside share is the input or output delay that the slice's constraints set on the port, and the inside share is the rest of the period, from which the slice's own paths also lose the 36 ps of setup uncertainty and the derates. The minimum delay outside is 0 on every port, so each port's hold is met inside the slice alone.
+
+.. list-table:: Slice port budgets (ps)
+   :header-rows: 1
+
+   * - port group
+     - ports
+     - func and bist, outside
+     - func and bist, inside
+     - shift, outside
+     - shift, inside
+   * - enqueue and release
+     - ``enq_valid``, ``enq_data``, ``enq_ready``, ``rel_valid``, ``rel_ptr``
+     - 580
+     - 624.7
+     - 3,000
+     - 7,000
+   * - grants and descriptor lanes
+     - ``gnt_valid``, ``gnt_queue``, ``gnt_credit``, ``deq_valid``, ``deq_desc``
+     - 500
+     - 704.7
+     - 3,000
+     - 7,000
+   * - register bus
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - 500
+     - 704.7
+     - 3,000
+     - 7,000
+   * - reset, slice number and status
+     - ``rst_n``, ``slice_id``, ``slot_phase``, ``init_done``
+     - 500
+     - 704.7
+     - 3,000
+     - 7,000
+   * - BIST and scan
+     - ``bist_mode``, ``bist_start``, ``scan_mode``, ``scan_en``, ``scan_in``, ``bist_done``, ``bist_fail``, ``scan_out``
+     - 500
+     - 704.7
+     - 3,000
+     - 7,000
+
+The period is 1,204.7 ps in func and bist and 10,000 ps in shift. The enqueue and release ports face the ingress pipe, which has 540 ps outside the top, so the slice's 580 ps leaves 40 ps for the top's port buffer and the wire to the slice edge. Every other slice port faces a spine register or a spine port buffer. Flat timing across both levels (below) checks the budgets' sum, since it times every such path whole.
+
+Timing across both levels
+-------------------------
+
+``make flat-timing`` times the top with all eight slice netlists and the parasitics of both levels in one session per mode and corner (runs/23). Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at FF
+   * - func
+     - +38.5
+     - +7.0
+   * - bist
+     - +67.1
+     - +7.0
+   * - shift
+     - +2,473.6
+     - +7.0
+
+The worst setup path enters at ``s7_enq_data`` and ends at a slice's enqueue register. The worst hold paths run from an enqueue port into a slice and from a grant port into the spine. ``make clock-report`` gives the insertion of ``clk_core`` at SS as 419.9 to 452.8 ps over every flop and SRAM clock pin of both levels, with 32.9 ps of skew and 484.3 ps as the latest late arrival. Every path through an SRAM uses its typical view with a 10% derate, so its slack at SS and FF is an estimate.
+
 BIST
 ----
 
 1. Hold the functional ports idle and raise ``bist_mode``. It may be high from power-up.
 2. Assert and release both resets. The walk waits while ``bist_mode`` is high, but register accesses complete.
 3. Write 1 to bit 0 of BIST_CTRL (spine address 0x003).
-4. Wait for ``bist_done``, about 3,100 cycles of ``clk_core`` (3.7 us). ``bist_fail`` is valid with it.
-5. On a failure, read BIST_STATUS for the failing slices and BIST_RESULT (0x400 + m in the slice's space) for the failing memory and its first failing address.
+4. Wait for ``bist_done``. The run measured on the routed netlist took 3,066 cycles of ``clk_core`` (3.7 us) from the write's acknowledge. ``bist_fail`` is valid with it.
+5. On a failure, read BIST_STATUS (0x004) for the failing slices and BIST_RESULT (0x400 + m in the slice's space) for the failing memory and its first failing address.
 6. Assert ``rst_core_n``, release it and lower ``bist_mode``. The walk then runs and the block is ready for traffic.
 
-Scan
+Test
 ----
 
-``scan_mode`` is held high for the whole test. It keeps the clock gates open and passes the reset pins straight to the logic. ``scan_en`` selects shift, and in shift both clocks run at 100 MHz in phase, within 2 ns of each other at the pins. The block has 68 chains.
+The test pins, the chains and the BIST registers are listed in the pin map, ``qm_top_pin_map.rst`` in the top's hand-off folder. It is written by ``make pin-map`` from the routed top's DEF and netlist, and gives every test pin's direction, edge, layer and position, every chain's pins, length, clocks and lockup latches, the constant pins and clocks of each test mode, and the BIST run length. It refuses to be written when the DEF, the netlist and the chain tracer disagree.
+
+``scan_mode`` is held high for the whole scan test. It keeps the clock gates open and passes the reset pins straight to the logic, so both resets must be held high (inactive) while shifting. ``bist_mode`` stays low. Both clocks run at 100 MHz from one source, their rising edges within 2 ns of each other at the pins. With ``scan_en`` high, each clock edge moves every chain by one flop. The slice chains have 605 flops and the top chains 137, so 605 shift cycles fill or empty all 68 chains at once. Every chain inverts between ``scan_in`` and ``scan_out``, since the scan flops have an inverting output. Chain 64 passes from ``clk_core`` to ``clk_reg`` and back through two lockup latches. The block has been simulated in shift only: no capture cycle and no ATPG pattern set was run.
 
 .. list-table::
    :header-rows: 1
@@ -71,17 +157,35 @@ Scan
    * - 64 to 67
      - top chains 0 to 3 (spine and register port)
 
-The slice chains are balanced within one flop and are the same in mirrored and unmirrored slices. A lockup latch sits where a top chain crosses between the two clock domains.
+The slice chains are balanced within one flop and are the same in mirrored and unmirrored slices.
 
-Power
------
+Power and IR drop
+-----------------
 
-The block's grid is an M8 and M9 mesh that drops through M7 to the M6 straps of the slices. The static drop is budgeted at 1% inside a slice and 2% in the top, 3% per rail in all. The SRAMs are estimated at 2.5 mW each, 200 mW for the 80 of them. The logic's share comes from the activity of the testbench's workload run.
+The block's grid is an M8 and M9 mesh that drops through M7 to the M6 straps of the slices. The static drop limit of 3% per rail is shared between the levels, because their drops add: 1% inside a slice and 2% in the top grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - power on the workload, TT (estimate)
+     - 62.47 mW, 55.46 mW of it in the ten SRAMs
+     - 503.2 mW, 500 mW of it in the eight slices
+   * - static drop, VDD (estimate)
+     - 0.52% of the 1% share
+     - 1.77% of the 2% share
+   * - static drop, VSS (estimate)
+     - 0.54% of the 1% share
+     - 1.86% of the 2% share
+
+The power comes from the sign-off runs on the activity of the testbench's workload run (runs/19 and runs/20). The SRAMs have no power view of their own beyond the typical one, and each is given 2.5 mW on top of it, so both the power and the drop that follows from it are estimates. The worst drops add to 2.40% on VSS.
 
 Measured figures
 ----------------
 
-The figures below come from the routed layouts and their sign-off runs, recorded in runs/ (records 18 to 21).
+The figures below come from the routed layouts and their sign-off runs, recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -90,17 +194,11 @@ The figures below come from the routed layouts and their sign-off runs, recorded
      - value
    * - die
      - 258.5 um by 628.8 um, slices 108.0 um by 148.5 um
-   * - cells
-     - 24,146 synthesized per slice, 1,852 in the spine
-   * - power, workload at TT
-     - 503 mW in all, 62.5 mW per slice
-   * - static drop
-     - 0.54% worst inside a slice, 1.86% worst in the top
-   * - clock insertion of ``clk_core`` at SS
-     - 420 to 453 ps over every flop and SRAM clock pin, 33 ps of skew
+   * - logic cells as routed
+     - 27,387 per slice, 9,691 in the top, 228,787 in all
    * - scan chains
      - 64 slice chains of 605 flops, 4 top chains of 137 flops
    * - ``deq0_valid`` clock to output
      - 616 ps at SS, 448 ps at TT, 354 ps at FF
 
-The SRAM views are typical only, so every figure that rests on them (their timing at SS and FF, and their power) stays an estimate.
+The SRAM views are typical only, so every figure that rests on them (their timing at SS and FF, and their power) is an estimate.
