@@ -60,7 +60,7 @@ gds-slice: $(SLICE_FINAL)/qm_slice.gds
 views-slice: $(SLICE_VIEWS)/qm_slice.lef
 
 signoff-slice: $(SLICE_FINAL)/qm_slice.def $(SLICE_FINAL)/qm_slice.gds
-	signoff run signoff/qm_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/qm_slice_full
+	signoff run signoff/qm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/qm_slice_full
 
 picture-slice: $(SLICE_BUILD)/placed.def
 	DEF=$(SLICE_BUILD)/placed.def IMAGE=$(SLICE_BUILD)/reports/place.png FLOW_HOME=$(FLOW_HOME) \
@@ -73,6 +73,8 @@ include flow/top/top.mk
 # ---------------------------------------------------------------- checks
 
 SIGNOFF_JOBS ?= 8
+# A release runs the whole runs with the sign-off command's release bars: make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci rtl-top rtl-slice bist-unit
 

@@ -173,4 +173,4 @@ early-top:
 	signoff run signoff/qm_top.toml --early $(TOP_EARLY_INPUT) -D views=$(SLICE_VIEWS)
 
 signoff-top: $(TOP_FINAL)/qm_top.def $(TOP_FINAL)/qm_top.gds
-	signoff run signoff/qm_top.toml -j $(or $(SIGNOFF_JOBS),8) --out build/signoff/qm_top_full
+	signoff run signoff/qm_top.toml -j $(or $(SIGNOFF_JOBS),8) $(SIGNOFF_FLAGS) --out build/signoff/qm_top_full
