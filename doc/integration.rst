@@ -198,7 +198,7 @@ The figures below come from the routed layouts and their sign-off runs, recorded
      - 27,387 per slice, 9,691 in the top, 228,787 in all
    * - scan chains
      - 64 slice chains of 605 flops, 4 top chains of 137 flops
-   * - ``deq0_valid`` clock to output
+   * - ``deq0_valid`` clock to output, first entry of the Liberty table
      - 616 ps at SS, 448 ps at TT, 354 ps at FF
 
 The SRAM views are typical only, so every figure that rests on them (their timing at SS and FF, and their power) is an estimate.
