@@ -11,6 +11,11 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_SLICE_RUN ?= $(FLAT_SLICE_SIGNOFF)
 HANDOFF_TOP_RUN   ?= $(FLAT_TOP_SIGNOFF)
 
+# The integration notes go with the views, with the specification and the interface that
+# they refer to, and the pictures that those show.
+HANDOFF_DOCS   = doc/integration.rst doc/interface.rst doc/spec.rst
+HANDOFF_IMAGES = $(addprefix doc/,$(shell sed -n 's/^\.\. image:: *//p' $(HANDOFF_DOCS)))
+
 .PHONY: handoff handoff-steps handoff-files handoff-sdc handoff-manifest
 
 handoff: views-slice gds-top views-top
@@ -42,6 +47,9 @@ handoff-files:
 	  cp $(HANDOFF_SLICE_RUN)/parasitics/$$corner.spef $(HANDOFF)/slice/qm_slice_$$corner.spef; \
 	  cp $(HANDOFF_TOP_RUN)/parasitics/$$corner.spef $(HANDOFF)/top/qm_top_$$corner.spef; \
 	done
+	mkdir -p $(HANDOFF)/doc/images
+	cp $(HANDOFF_DOCS) $(HANDOFF)/doc
+	cp $(HANDOFF_IMAGES) $(HANDOFF)/doc/images
 
 # ---------------------------------------------------------------- constraints by mode
 

@@ -47,6 +47,12 @@ VIEWS = [
      'make handoff (handoff/mode_sdc.py)'),
     ('slice/qm_slice_shift.sdc', 'constraints of qm_slice in mode shift, with its port budgets',
      'make handoff (handoff/mode_sdc.py)'),
+    ('doc/integration.rst', 'integration notes: views, placement, clocks and resets, slice budgets, timing across '
+     'both levels, BIST, test sequence, power and IR drop', 'copied from the repository at the commit above'),
+    ('doc/interface.rst', 'the interface: clocks and resets, each port group, the register port and its '
+     'registers, the test ports', 'copied from the repository at the commit above'),
+    ('doc/spec.rst', 'the specification of the block', 'copied from the repository at the commit above'),
+    ('doc/images/*', 'pictures that the specification shows', 'copied from the repository at the commit above'),
     ('read/summary.txt', 'what the reading of the views checked, view by view', 'make handoff-read'),
     ('read/*', 'wrappers, reports and logs of the reading of the views', 'make handoff-read'),
 ]
