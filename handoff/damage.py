@@ -4,6 +4,23 @@ import re
 import sys
 
 case, source, copy = sys.argv[1:]
+
+# the top's GDS without its first slice instance
+if case == "gds-slice":
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.cell("qm_top")
+    instances = [] if top is None else [i for i in top.each_inst() if i.cell.name == "qm_slice"]
+    if not instances:
+        sys.exit(f"FAIL  no qm_slice instance in qm_top of {source}")
+    box = instances[0].dbbox()
+    instances[0].delete()
+    layout.write(copy)
+    print(f"qm_slice at ({box.left:.3f}, {box.bottom:.3f})")
+    sys.exit(0)
+
 with open(source) as stream:
     text = stream.read()
 

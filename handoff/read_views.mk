@@ -96,7 +96,8 @@ $(HANDOFF_READ)/summary.txt: $(foreach corner,$(HANDOFF_READ_CORNERS),$(HANDOFF_
 	  done; \
 	} > $@
 
-# damaged copies: the top's SS model without one output's arcs, and its abstract without one pin
+# damaged copies: the top's SS model without one output's arcs, its abstract without one pin, and
+# its GDS without one slice
 HANDOFF_READ_DAMAGED = $(HANDOFF_DAMAGED_ROOT)/read
 
 handoff-read-damaged:
@@ -112,3 +113,11 @@ handoff-read-damaged:
 	  if [ $$status -ne 0 ] && [ -n "$$message" ]; then echo "caught $$case: $$message"; \
 	  else echo "not caught $$case: pin $$pin, exit $$status, see $(HANDOFF_READ_DAMAGED)/$$case.log"; exit 1; fi; \
 	done
+	@slice=$$($(or $(PYTHON_EXE),python3) handoff/damage.py gds-slice $(HANDOFF)/top/qm_top.gds $(HANDOFF_READ_DAMAGED)/qm_top.gds) \
+	  || { echo "handoff-read-damaged: no damaged copy for gds-slice"; exit 1; }; \
+	$(or $(PYTHON_EXE),python3) handoff/gds_tree.py $(HANDOFF_READ_DAMAGED)/qm_top.gds $(HANDOFF)/slice/qm_slice.gds \
+	  $(HANDOFF)/top/qm_top.lef $(HANDOFF)/slice/qm_slice.lef $(HANDOFF_READ_DAMAGED)/gds.rpt $(HANDOFF_READ_DAMAGED)/gds.summary \
+	  > $(HANDOFF_READ_DAMAGED)/gds-slice.log 2>&1; status=$$?; \
+	message=$$(grep -m1 '^FAIL  qm_top holds 7 qm_slice' $(HANDOFF_READ_DAMAGED)/gds-slice.log); \
+	if [ $$status -ne 0 ] && [ -n "$$message" ]; then echo "caught gds-slice ($$slice removed): $$message"; \
+	else echo "not caught gds-slice: $$slice removed, exit $$status, see $(HANDOFF_READ_DAMAGED)/gds-slice.log"; exit 1; fi
