@@ -121,13 +121,14 @@ include handoff/handoff.mk
 
 # The slice first, since the top reads its views and its whole run; then the project's own
 # netlist, flat timing and clock checks, and the area report. The slice's netlist checks
-# read the placed slice, which the routed layout does not need, so it is written first.
+# read the placed slice, which the routed layout does not need, so it is written first. The
+# top's netlist checks and flat timing are also run on damaged copies that they must refuse.
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) views-slice
 	$(MAKE) signoff-top
 	$(MAKE) place-slice
-	$(MAKE) netlist-checks netlist-top
+	$(MAKE) netlist-checks netlist-top netlist-top-damaged
 	$(MAKE) flat-timing clock-report area-report
 	$(MAKE) flat-lockup-damaged flat-parasitics-damaged
 
