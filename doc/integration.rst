@@ -1,12 +1,12 @@
 Moguer-QM integration
 =====================
 
-The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in interface.rst, and its floorplan, clocks and budgets in spec.rst.
+The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. The figures here come from the release run of release 1.0, which built both levels from a clean checkout and signed them off.
 
 Views
 -----
 
-``make handoff`` builds these views after ``make signoff`` and collects them in build/handoff/, one folder for the top and one for the slice. ``MANIFEST.rst`` beside them lists every file with its size, its checksum, what it holds and the run that made it, and names the commit it was built from.
+``make handoff`` builds these views after ``make signoff`` and collects them in build/handoff/: one folder for the top, one for the slice, and ``doc/`` with these notes, the specification and the interface. ``MANIFEST.rst`` beside them lists every file with its size, its checksum, what it holds and the run that made it, and names the commit it was built from.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ Views
      - ``qm_top_pin_map.rst`` and ``.csv``: the test pins and chains (see Test)
      -
 
-Each Liberty model was written in a timing session of its own corner, from constraints without the input drivers, so the FF model carries the fast clock-to-output. The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction. Each SDC file is the mode's constraints in one file. Its port delays count from the clock arrival at one named register clock pin, the register nearest the mean arrival of the routed clock tree, in place of the sign-off command's clock arrival procedure that the project's constraints call. Both the project's constraints and the written file are timed on the routed level at SS when the file is written, and they must give the same worst setup and hold slack.
+Each Liberty model was written in a timing session of its own corner, from constraints without the input drivers, so the FF model carries the fast clock-to-output. The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction. Each SDC file is the mode's constraints in one file. Its port delays count from the clock arrival at one named register clock pin, the register nearest the mean arrival of the routed clock tree, in place of the sign-off command's clock arrival procedure that the project's constraints call. Both the project's constraints and the written file are timed on the routed level at SS when the file is written, and they must give the same worst setup and hold slack. The kit's SRAMs have no layout, so their cells in both GDS files are empty: the chip's assembly must put the memories' own layouts in their place.
 
 ``make handoff`` then reads the views as an integrator would (``make handoff-read``): the top's LEF and Liberty, and the slice's, each linked in a small wrapper and timed at every corner, and the GDS's cell tree counted. ``read/summary.txt`` gives what was read and what was not.
 
@@ -110,7 +110,7 @@ The period is 1,204.7 ps in func and bist and 10,000 ps in shift. The enqueue an
 Timing across both levels
 -------------------------
 
-``make flat-timing`` times the top with all eight slice netlists and the parasitics of both levels in one session per mode and corner (runs/23). Worst slack in ps:
+``make flat-timing`` times the top with all eight slice netlists and the parasitics of both levels in one session per mode and corner. Worst slack in ps, from the release run:
 
 .. list-table::
    :header-rows: 1
@@ -180,12 +180,12 @@ The block's grid is an M8 and M9 mesh that drops through M7 to the M6 straps of 
      - 0.54% of the 1% share
      - 1.86% of the 2% share
 
-The power comes from the sign-off runs on the activity of the testbench's workload run (runs/19 and runs/20). The SRAMs have no power view of their own beyond the typical one, and each is given 2.5 mW on top of it, so both the power and the drop that follows from it are estimates. The worst drops add to 2.40% on VSS.
+The power comes from the sign-off runs of the release run, on the activity of the testbench's workload run. The SRAMs have no power view of their own beyond the typical one, and each is given 2.5 mW on top of it, so both the power and the drop that follows from it are estimates. The worst drops add to 2.40% on VSS.
 
 Measured figures
 ----------------
 
-The figures below come from the routed layouts and their sign-off runs, recorded in runs/.
+The figures below come from the routed layouts and their sign-off runs in the release run.
 
 .. list-table::
    :header-rows: 1

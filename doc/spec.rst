@@ -1,7 +1,7 @@
 Moguer-QM specification
 =======================
 
-Moguer-QM is the virtual output queue manager of the fabric interface chip. Eight ingress pipes, one per slice, enqueue packet descriptors at up to 200 Gb/s each. A distant scheduler grants queues, and the block returns the granted descriptors on four lanes to the cell builders. A multicast packet is stored once and linked into one queue per non-empty fanout group. Its buffer goes back to the pipe on a release port only when the packet is refused, whole or copy by copy. Otherwise the cell builder frees it after the last copy. What is seen at the ports and registers is specified in interface.rst, and this page does not repeat its tables.
+Moguer-QM is the virtual output queue manager of the fabric interface chip. Eight ingress pipes, one per slice, enqueue packet descriptors at up to 200 Gb/s each. A distant scheduler grants queues, and the block returns the granted descriptors on four lanes to the cell builders. A multicast packet is stored once and linked into one queue per non-empty fanout group. Its buffer goes back to the pipe on a release port only when the packet is refused, whole or copy by copy. Otherwise the cell builder frees it after the last copy. What is seen at the ports and registers is specified in the Moguer-QM interface, and this page does not repeat its tables.
 
 Several ideas come from the reference documents. Store-once multicast and linked-list queues over a free list follow "Design and Implementation of a Multicast Input-Buffered ATM Switch for the iPOINT Testbed" (sections "Atomic multicast" and "Queueing structure"), and so do the per-queue counts kept in SRAM behind one incrementer (section "Switch management unit"). Discard by drop precedence against a buffer threshold follows the selective cell discard in "VHDL Design of an ATM Switch" (section "Output Processing").
 
@@ -173,7 +173,7 @@ Odd slices run one cycle behind even ones. The two slices of a pair therefore ne
 Enqueue
 -------
 
-The input register takes a packet and holds it until its last copy has been processed, with ``enq_ready`` low in between. Each slot takes the next non-empty group in ascending order and hashes it to a queue (the hash is in interface.rst). The descriptor is written into the pool once, in the first copy's slot, and its remaining-copy byte is set to the number of non-empty groups. The steps of one copy, counted from the enqueue-phase edge of its slot, are these.
+The input register takes a packet and holds it until its last copy has been processed, with ``enq_ready`` low in between. Each slot takes the next non-empty group in ascending order and hashes it to a queue (the hash is in the Moguer-QM interface, section Enqueue). The descriptor is written into the pool once, in the first copy's slot, and its remaining-copy byte is set to the number of non-empty groups. The steps of one copy, counted from the enqueue-phase edge of its slot, are these.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,7 @@ threshold  length  headroom   borrow  result
 0          0       0          0       accepted (empty queue only)
 =========  ======  =========  ======  ============================
 
-A refused copy, or one that finds no free node, writes nothing to the queue and decrements the remaining-copy byte. Whole-packet refusals (empty bitmap, no free descriptor) take one slot and are released at once, as interface.rst describes. Each copy, accepted or refused, adds one to its queue's accepted or dropped count through the one incrementer.
+A refused copy, or one that finds no free node, writes nothing to the queue and decrements the remaining-copy byte. Whole-packet refusals (empty bitmap, no free descriptor) take one slot and are released at once, as the Moguer-QM interface describes (section Enqueue, Whole-packet refusals). Each copy, accepted or refused, adds one to its queue's accepted or dropped count through the one incrementer.
 
 Dequeue
 -------
@@ -248,14 +248,14 @@ The operation that takes the byte to zero frees the descriptor. A dequeue then s
 Late refusal
 ------------
 
-A dequeue never takes a copy of a packet whose copies are still being admitted. It returns the empty flag, leaves the queue and the remaining-copy byte unchanged, and returns its credit as usual (interface.rst, Release). A packet is in admission from its first copy until two slots after its last one, at most 16 cycles after the enqueue transfer. The dequeue finds the case by comparing the descriptor index in the head link node with that of the packet in admission, which the enqueue pipeline holds until two slots after the last copy.
+A dequeue never takes a copy of a packet whose copies are still being admitted. It returns the empty flag, leaves the queue and the remaining-copy byte unchanged, and returns its credit as usual (Moguer-QM interface, section Release). A packet is in admission from its first copy until two slots after its last one, at most 16 cycles after the enqueue transfer. The dequeue finds the case by comparing the descriptor index in the head link node with that of the packet in admission, which the enqueue pipeline holds until two slots after the last copy.
 
 The rule exists because of this case (review S1). A six-group packet has copy 1 accepted and dequeued at once, so the cell builder starts reading its buffer without the last-copy flag. Copies 2 to 6 are then refused, the last refusal takes the count to zero and the pointer is released while the buffer is still in use.
 
 Register port and resets
 ------------------------
 
-The register port is a four-phase request and acknowledge in ``clk_reg`` (interface.rst, Register port). The request crosses into ``clk_core`` through a two-flop synchronizer, with address and data held stable and qualified by it. The core captures address and data when it takes the request, performs the access on the register bus and raises a done level, which crosses back. The ``clk_reg`` side then raises ``reg_ack`` from its own flop, holds it until ``reg_req`` falls and withdraws the request to the core, so that an acknowledged access is never repeated. The core holds a busy level from taking a request until it has seen the request fall, and the ``clk_reg`` side takes a new request only when the crossed busy level is low (review R4). Address bits 15:12 select the spine or a slice, and the spine passes a slice access down the register bus as a one-cycle request. A read of the count memory waits for the next enqueue slot.
+The register port is a four-phase request and acknowledge in ``clk_reg`` (Moguer-QM interface, section Register port). The request crosses into ``clk_core`` through a two-flop synchronizer, with address and data held stable and qualified by it. The core captures address and data when it takes the request, performs the access on the register bus and raises a done level, which crosses back. The ``clk_reg`` side then raises ``reg_ack`` from its own flop, holds it until ``reg_req`` falls and withdraws the request to the core, so that an acknowledged access is never repeated. The core holds a busy level from taking a request until it has seen the request fall, and the ``clk_reg`` side takes a new request only when the crossed busy level is low (review R4). Address bits 15:12 select the spine or a slice, and the spine passes a slice access down the register bus as a one-cycle request. A read of the count memory waits for the next enqueue slot.
 
 Each reset is synchronized in its own domain and then used synchronously. No port accepts a transfer while the logic behind it is in reset.
 
