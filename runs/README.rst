@@ -215,3 +215,12 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - 0
      - 0 / 0
      - 3,947 slice, 968 top
+   * - 24_release_1.0
+     - both
+     - release 1.0 from a clean checkout: make signoff under the release bars and make handoff, SIGNOFF PASS at both levels
+     - +77.8 slice, +25.4 top
+     - 0
+     - +10.0 slice, +9.3 top
+     - 0
+     - 0 / 0
+     - 3,947 slice, 968 top
