@@ -21,12 +21,12 @@ TEST_PORTS = ('scan_in', 'scan_out', 'scan_en', 'scan_mode', 'bist_mode', 'bist_
               'clk_core', 'clk_reg', 'rst_core_n', 'rst_reg_n',
               'reg_req', 'reg_write', 'reg_addr', 'reg_wdata', 'reg_ack', 'reg_rdata')
 
-# Specification, Floorplan: clk_core and rst_core_n at the south end of the spine, the
+# Specification, Levels and floorplan: clk_core and rst_core_n at the south end of the spine, the
 # register port and the test pins at its north end.
 SOUTH_PORTS = ('clk_core', 'rst_core_n')
 
-# Interface, Registers: slice registers at bits 15:12 = slice + 1. The slice decodes them in
-# a case statement, so they have no localparam to read.
+# Interface, Register port, Slice registers: slice registers at bits 15:12 = slice + 1. The
+# slice decodes them in a case statement, so they have no localparam to read.
 SLICE_STATUS = 0x000
 SLICE_BIST_RESULT = 0x400
 MEMORIES = (('u_pool0', 'descriptor pool, bank 0', 'fakeram_256x64'),
