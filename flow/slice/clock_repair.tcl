@@ -101,8 +101,9 @@ read_sdc $::env(SLICE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# timing repair, both corners
-repair_timing_helper
+# timing repair, both corners, with the hold targets of hold_repair.tcl
+source [file join [file dirname [info script]] hold_repair.tcl]
+repair_timing_split
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -51,6 +51,10 @@ export POST_PDN_TCL    = $(DESIGN_DIR)/grid_check.tcl
 
 # placement
 export PLACE_DENSITY   = 0.62
+# Timing-driven placement times on ideal clocks and keeps the buffers of its own repair passes
+# (1,365 in release 1.0, all still in the routed slice). With 0 it leaves the netlist alone, and
+# timing repair after the tree adds what the built tree and its port budgets need.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_check.tcl
 

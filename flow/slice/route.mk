@@ -11,16 +11,21 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
 # timing repair after the tree
 # The port budgets count from the mean clock arrival, so repair waits until the tree is built
 # and the constraints are read again (clock_repair.tcl). The stages after placement no longer
-# see SDC_FILE, so the path goes under a name of its own. Scan paths between the gated and
-# free branches of the tree lose about 10 ps of hold from the estimate to the extracted
-# layout, and the top reads hold inside a block a few ps worse than the block does, so hold
-# is repaired to 25 ps.
+# see SDC_FILE, so the path goes under a name of its own. Hold is repaired to 25 ps on every
+# endpoint but the scan inputs, which keeps the functional paths' margin for flat timing (the
+# top reads hold inside a block a few ps worse than the block does). The scan inputs get the
+# lower target that the specification derives from their own measured loss between the
+# estimate and extraction (hold_repair.tcl). Global routing repairs with the same two targets.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_FILE         = $(DESIGN_DIR)/../../constraints/slice/flow.sdc
 export HOLD_SLACK_MARGIN      = 25
+export SCAN_HOLD_SLACK_MARGIN = 14
+export FLAT_HOLD_COST         = 6
+export LOSS_BAND              = 30
 export SETUP_SLACK_MARGIN     = 0
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL   = $(DESIGN_DIR)/hold_repair.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/route_check.tcl
 export POST_DETAIL_ROUTE_TCL  = $(DESIGN_DIR)/route_repair.tcl
 

@@ -1,7 +1,9 @@
-# Scan chains, stitched by location after global placement
+# Scan chains, stitched by clock gate group and location after global placement
 # Eight chains on scan_in[k] and scan_out[k], balanced within one flop. The flops are cut into
-# eight bands from south to north (chain k in band k), and each chain runs east through the
-# upper half of its band and back west through the lower half, so that both of its ends lie
+# eight bands from south to north (chain k in band k). Within its band a chain takes the flops
+# of one clock gate group after another (the flops behind each clock gate, and the free ones),
+# each group as a loop east through the upper half of the group's flops and back west through
+# the lower half, so that consecutive flops share a clock branch and both ends of the chain lie
 # near the spine edge where the scan pins are. SDFH has only QN, so every stage inverts and a
 # chain of n flops shifts out its input inverted n times.
 
@@ -12,7 +14,11 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      error "scan_stitch.tcl: [$inst getName] has no clock"
+    }
+    lappend flops [list $inst $x $y [$clock_net getName]]
   }
 }
 set flop_count [llength $flops]
@@ -75,17 +81,34 @@ for {set k 0} {$k < $chain_count} {incr k} {
 }
 
 # bands and order
+# Within a band the groups follow one another from the west; the serpentine loop of each group
+# starts and ends at its west end.
 set by_height [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
 set start 0
+set group_changes 0
 for {set k 0} {$k < $chain_count} {incr k} {
   set length [expr {$flop_count / $chain_count + ($k < $flop_count % $chain_count ? 1 : 0)}]
   set band [lrange $by_height $start [expr {$start + $length - 1}]]
   incr start $length
 
-  set half [expr {$length / 2}]
-  set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -index 1 [lrange $band $half end]]
-  set chain [concat $upper $lower]
+  set groups {}
+  foreach entry $band {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  set order {}
+  dict for {group members} $groups {
+    set west [lindex [lsort -integer -index 1 $members] 0 1]
+    lappend order [list $group $west]
+  }
+  set chain {}
+  foreach item [lsort -integer -index 1 $order] {
+    set members [lsort -integer -index 2 [lsort -integer -index 1 [dict get $groups [lindex $item 0]]]]
+    set half [expr {[llength $members] / 2}]
+    set lower [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -index 1 [lrange $members $half end]]
+    lappend chain {*}$upper {*}$lower
+  }
+  incr group_changes [expr {[dict size $groups] - 1}]
 
   set previous [port_net $block "scan_in\[$k\]"]
   foreach entry $chain {
@@ -94,7 +117,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set previous [output_net $block $inst]
   }
   [$block findBTerm "scan_out\[$k\]"] connect $previous
-  puts "Scan chain $k: $length flops"
+  puts "Scan chain $k: $length flops in [dict size $groups] clock gate groups"
 }
+puts "Scan chains: $group_changes links between clock gate groups"
+
 
 source [file join [file dirname [info script]] port_buffers.tcl]

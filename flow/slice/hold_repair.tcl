@@ -1,0 +1,71 @@
+# Timing repair with two hold targets
+# Sourced after the clock tree (clock_repair.tcl) and before global routing (PRE_GLOBAL_ROUTE_TCL),
+# where it takes the place of the flow's repair_timing_helper for that stage's repair.
+#
+# Every endpoint is repaired to HOLD_SLACK_MARGIN except the scan inputs fed by another scan
+# flop (the chain links), which are repaired to SCAN_HOLD_SLACK_MARGIN. The links' target is
+# derived in the specification (Physical design, Hold repair targets) from their measured loss
+# between the estimate and the extracted layout (hold_loss.tcl) plus what flat timing costs
+# inside a block. The chain heads, fed from the scan_in ports over long wires, keep the full
+# target. Setup is repaired first, as the flow does.
+
+# source of a scan input, through port, hold and repair buffers and inverters
+proc scan_source {net} {
+  while {1} {
+    if {[$net getBTermCount] > 0} {
+      return port
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "hold_repair.tcl: [$net getName] has no driver"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return $master
+    }
+    set net [[[$driver getInst] getFirstInput] getNet]
+  }
+}
+
+proc scan_link_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match SDFH* [scan_source [[$inst findITerm SI] getNet]]]} {
+      lappend pins [get_pins [$inst getName]/SI]
+    }
+  }
+  if {![llength $pins]} {
+    error "hold_repair.tcl: no scan chain link found"
+  }
+  return $pins
+}
+
+proc repair_timing_split {} {
+  foreach name {HOLD_SLACK_MARGIN SCAN_HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN} {
+    if {![info exists ::env($name)]} {
+      error "hold_repair.tcl: $name is not set"
+    }
+  }
+  if {$::env(SCAN_HOLD_SLACK_MARGIN) > $::env(HOLD_SLACK_MARGIN)} {
+    error "hold_repair.tcl: the scan inputs' hold target is above the others'"
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+  # First every endpoint but the chain links, to the full target.
+  set links [scan_link_pins]
+  set_false_path -hold -to $links
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  unset_path_exceptions -hold -to $links
+
+  # Then the links: every other endpoint already holds the higher target, so only links under
+  # this one are repaired.
+  repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
+  puts [format "Hold repair: %d scan chain links to %s ps, every other endpoint to %s ps; hold WNS %.1f ps" \
+    [llength $links] $::env(SCAN_HOLD_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) [worst_slack -min]]
+}
+
+# The global-route stage calls the flow's helper; it gets the split repair.
+proc repair_timing_helper {args} {
+  repair_timing_split
+}
