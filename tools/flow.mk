@@ -95,13 +95,13 @@ $(SLICE_BUILD)/placed.def: $(SLICE_RESULTS)/3_place.odb
 slice_tree_sdc = printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath constraints/slice/flow.sdc) \
                  > $(SLICE_RESULTS)/$(1).sdc
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/slice/route.mk flow/slice/clock_prepare.tcl flow/slice/clock_repair.tcl
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/slice/route.mk flow/slice/clock_prepare.tcl flow/slice/clock_repair.tcl flow/slice/hold_repair.tcl
 	$(SLICE_ORFS) do-4_1_cts do-4_cts
 	$(call slice_tree_sdc,4_cts)
 	$(call slice_def,4_cts)
 	@grep -E 'SRAM clock pins|Register tree|Tree timing' $(SLICE_LOGS)/4_1_cts.log
 
-$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/slice/route_check.tcl
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb flow/slice/route_check.tcl flow/slice/hold_repair.tcl
 	$(SLICE_ORFS) do-5_1_grt
 	$(call slice_tree_sdc,5_1_grt)
 	$(call slice_def,5_1_grt)
@@ -152,6 +152,20 @@ $(SLICE_EQ)/passed: $(SLICE_RESULTS)/3_place.odb $(SLICE_RTL) tools/eqcheck_slic
 	cd $$(realpath $(SLICE_EQ)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
 	@tail -1 $(SLICE_EQ)/eqcheck.log
 	touch $@
+
+# ---------------------------------------------------------------- slice hold loss
+
+# Hold slack of every scan and data input on the repair's estimate and on the sign-off
+# extraction; fails where the scan inputs' repair target is under their loss and flat timing's.
+HOLD_LOSS_SPEF ?= $(BUILD)/signoff/qm_slice_full/parasitics/FF.spef
+
+.PHONY: hold-loss-slice
+hold-loss-slice: $(SLICE_RESULTS)/6_final.odb flow/slice/hold_loss.tcl
+	@mkdir -p $(SLICE_BUILD)/reports
+	$(SLICE_ORFS) RUN_SCRIPT=$(abspath flow/slice/hold_loss.tcl) RUN_LOG_NAME_STEM=hold_loss \
+	  LOSS_SPEF=$(abspath $(HOLD_LOSS_SPEF)) LOSS_REPORT=$(abspath $(SLICE_BUILD))/reports/hold_loss.txt \
+	  run > /dev/null 2>&1 || { grep -E '^Error|error' $(SLICE_LOGS)/hold_loss.log | tail -5; exit 1; }
+	@cat $(SLICE_BUILD)/reports/hold_loss.txt
 
 # ---------------------------------------------------------------- slice views for the top
 

@@ -3,4 +3,5 @@
 
 TOP_SYNTHESIZE = gatesyn tools/top_synth.tcl
 TOP_LAYOUT = /usr/local/bin/laypnr
-TOP_LAYOUT_TOOL = OPENROAD_EXE=$(TOP_LAYOUT)
+TOP_LAYOUT_HOOKS = tools/top_parts.tcl
+TOP_LAYOUT_TOOL = OPENROAD_EXE=$(TOP_LAYOUT) PRE_FLOORPLAN_TCL=$(abspath tools/top_parts.tcl)
