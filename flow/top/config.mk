@@ -48,6 +48,9 @@ export PLACE_DENSITY = 0.50
 # The pipe ports pass straight through to the slices, and the top's share
 # of their budget is about 40 ps, so the port buffers are strong ones.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
+# Timing-driven placement keeps the buffers of its own repair passes, made on ideal clocks
+# (2,225 in release 1.0); with 0 it leaves the netlist to the repairs after the tree.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(abspath flow/top/scan_stitch.tcl)
 export POST_DETAIL_PLACE_TCL = $(abspath flow/top/place_repair.tcl)
 export SKIP_REPORT_METRICS = 1

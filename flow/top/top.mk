@@ -52,7 +52,8 @@ top_def = ODB=$(TOP_RESULTS)/$(1).odb DEF=$(TOP_RESULTS)/$(1).def \
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(SLICE_VIEWS)/qm_slice.lef $(SLICE_VIEWS)/qm_slice_FF.lib flow/top/config.mk constraints/top/flow.sdc
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(SLICE_VIEWS)/qm_slice.lef $(SLICE_VIEWS)/qm_slice_FF.lib flow/top/config.mk constraints/top/flow.sdc \
+	$(TOP_LAYOUT_HOOKS)
 	rm -rf $(TOP_BUILD)/flow
 	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
