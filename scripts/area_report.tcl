@@ -81,6 +81,23 @@ proc synthesized_cells {file top} {
   return [module_cells $top]
 }
 
+# A hold buffer is on a scan input where it feeds the SI pin of a scan flop, alone or through
+# further hold buffers.
+proc feeds_scan_input {inst} {
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match SDFH* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+    if {[regexp {^hold\d+} [$load getName]] && [feeds_scan_input $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+set scan_hold 0
+
 array set count {logic 0 tap 0 physical 0 macro 0}
 array set vt_count {R 0 L 0 SL 0}
 array set vt_area {R 0.0 L 0.0 SL 0.0}
@@ -109,7 +126,11 @@ foreach inst [$block getInsts] {
     }
     incr vt_count($vt)
     set vt_area($vt) [expr {$vt_area($vt) + $a}]
-    dict incr origin_count [origin [$inst getName]]
+    set from [origin [$inst getName]]
+    dict incr origin_count $from
+    if {$from eq "hold buffers" && [feeds_scan_input $inst]} {
+      incr scan_hold
+    }
   }
   incr count($kind)
   set area($kind) [expr {$area($kind) + $a}]
@@ -153,6 +174,79 @@ puts [format "  removed or merged   %8d" [expr {$synthesized - $kept}]]
 foreach {label pattern} $origins {
   set n [expr {[dict exists $origin_count $label] ? [dict get $origin_count $label] : 0}]
   puts [format "  added: %-36s %6d" $label $n]
+  if {$label eq "hold buffers"} {
+    puts [format "    of which on scan inputs %18d" $scan_hold]
+  }
 }
 puts [format "logic cells in the layout %8d  (%+.1f %% on the synthesized netlist)" $count(logic) \
   [expr {100.0 * ($count(logic) - $synthesized) / $synthesized}]]
+
+# where the repair cells stand
+# Each added buffer is placed by the first cell or port on its way that the layout steps did
+# not add on the way in, if that is an input port, else by the first register, macro pin or
+# output port that it drives: the register's unit (first name of its hierarchy), the macro's
+# pin group or the port group.
+proc group_name {name} {
+  regsub {\[\d+\]$} $name {} name
+  return $name
+}
+proc unit_name {inst} {
+  if {[regexp {^\\?([^./\\]+)[./]} [$inst getName] -> unit]} {
+    return $unit
+  }
+  return "top level"
+}
+proc place_of {inst} {
+  set net [[$inst getFirstInput] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[$net getBTermCount] > 0} {
+      return "input [group_name [[lindex [$net getBTerms] 0] getName]]"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [origin [[$driver getInst] getName]] eq "synthesized"} break
+    set net [[[$driver getInst] getFirstInput] getNet]
+  }
+  set queue [list $inst]
+  for {set visited 0} {$visited < 4096 && [llength $queue]} {incr visited} {
+    set queue [lassign $queue cell]
+    set net [[$cell getFirstOutput] getNet]
+    if {[$net getBTermCount] > 0} {
+      return "output [group_name [[lindex [$net getBTerms] 0] getName]]"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        return "[[$load getMaster] getName] [group_name [[$iterm getMTerm] getName]]"
+      }
+      if {[[$load getMaster] isSequential]} {
+        return [unit_name $load]
+      }
+      lappend queue $load
+    }
+  }
+  return "no load found"
+}
+set classes {{timing repair buffers} {repeaters for slew, load and length} {hold buffers}}
+set places [dict create]
+foreach inst [$block getInsts] {
+  set from [origin [$inst getName]]
+  if {$from ni $classes} continue
+  dict update places $from counts {
+    dict incr counts [place_of $inst]
+  }
+}
+foreach label $classes {
+  if {![dict exists $places $label]} continue
+  set counts [dict get $places $label]
+  puts "where the $label stand"
+  set ranked [lsort -integer -decreasing -stride 2 -index 1 $counts]
+  foreach {place n} [lrange $ranked 0 23] {
+    puts [format "    %-44s %6d" $place $n]
+  }
+  set rest 0
+  foreach {place n} [lrange $ranked 24 end] { incr rest $n }
+  if {$rest} {
+    puts [format "    %-44s %6d" "[expr {[llength $ranked] / 2 - 12}] other places" $rest]
+  }
+}

@@ -15,6 +15,7 @@ proc figures {file} {
     if {[regexp {^synthesized netlist +(\d+) } $line -> n]} { dict set found synthesized $n }
     if {[regexp {^  kept in the layout +(\d+)$} $line -> n]} { dict set found kept $n }
     if {[regexp {^  added: (.+?) +(\d+)$} $line -> label n]} { dict set found "added: $label" $n }
+    if {[regexp {^    of which on scan inputs +(\d+)$} $line -> n]} { dict set found "  of which on scan inputs" $n }
   }
   foreach key {logic RVT LVT SLVT synthesized kept} {
     if {![dict exists $found $key]} {
