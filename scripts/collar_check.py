@@ -138,13 +138,24 @@ class CollarCheck:
                 stack.extend((output, False) for output in outputs if output not in self.dedicated)
         return self.dedicated[net]
 
+    def source(self, net):
+        """First net behind buffers and inverters, and whether it comes inverted."""
+        inverted = False
+        while True:
+            driver = self.netlist.driver.get(net)
+            if driver is None or driver[0] == 'port' or not self.repeater(driver[0]):
+                return net, inverted
+            inverted ^= self.repeater(driver[0]) == 'inverter'
+            net = self.netlist.connected(driver[0], self.netlist.cell(driver[0]).inputs[0])
+
     def collar_role(self, instance):
         """'merge', 'gate' or None for a logic cell."""
         if self.repeater(instance):
             return None
         inputs = self.inputs(instance)
         functional = set(net for net in inputs if 'functional' in self.kinds_of(net))
-        if len(functional) != 1:
+        # Repair can feed two pins of one cell from two buffers of the same signal.
+        if len(set(self.source(net) for net in functional)) != 1:
             return None
         others = [self.kinds_of(net) for net in inputs if net not in functional and self.kinds_of(net)]
         if any('bist' in kinds for kinds in others):
