@@ -4,7 +4,7 @@
 # The loss is the difference. The chain links' repair target must cover the largest loss of a
 # link that the repair left near its target (estimate under LOSS_BAND) plus the cost of flat
 # timing inside a block, and no scan input may end under that cost once extracted
-# (specification, Hold repair targets).
+# (specification, section Hold repair targets).
 
 foreach name {FAST_LIB_FILES PLATFORM_DIR RESULTS_DIR SLICE_SDC_FILE LOSS_SPEF LOSS_REPORT LOSS_BAND
               HOLD_SLACK_MARGIN SCAN_HOLD_SLACK_MARGIN FLAT_HOLD_COST} {

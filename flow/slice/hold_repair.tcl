@@ -4,7 +4,7 @@
 #
 # Every endpoint is repaired to HOLD_SLACK_MARGIN except the scan inputs fed by another scan
 # flop (the chain links), which are repaired to SCAN_HOLD_SLACK_MARGIN. The links' target is
-# derived in the specification (Physical design, Hold repair targets) from their measured loss
+# derived in the specification (section Hold repair targets) from their measured loss
 # between the estimate and the extracted layout (hold_loss.tcl) plus what flat timing costs
 # inside a block. The chain heads, fed from the scan_in ports over long wires, keep the full
 # target. Setup is repaired first, as the flow does.
