@@ -5,6 +5,10 @@
 # slice's 230 ps share. The SRAM clock pins come off the clock before the tree and go onto the
 # register tree after it.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+# The leaves aim at the 37.5 ps register pin slew of release 1.0's tree. Left to itself the
+# builder aims sharper where the rows have room (33.1 ps once placement kept no buffers), with
+# half as many leaves again and 0.25 mW more clock power.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -max_slew 37.5
 export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_prepare.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/clock_repair.tcl
 
