@@ -3,18 +3,18 @@ qm_slice,bench_dequeue_latency_cycles,11
 qm_slice,bench_slice_dequeue_mops,415
 qm_slice,bench_slice_enqueue_mops,415
 qm_slice,bench_slice_packet_mops,307
-qm_slice,cell_area_um2,3947.05
+qm_slice,cell_area_um2,3883.51
 qm_slice,core_area_um2,15488.6
 qm_slice,die_area_um2,16038
 qm_slice,excepted_endpoints,0
 qm_slice,exceptions,8
-qm_slice,hold_slack_ns,0.010047
+qm_slice,hold_slack_ns,0.013038
 qm_slice,period_ns,1.2047
-qm_slice,power_mw,62.4731
-qm_slice,setup_slack_ns,0.077773
+qm_slice,power_mw,62.5603
+qm_slice,setup_slack_ns,0.054738
 qm_slice,synth_cells,24146
 qm_slice,timed_endpoints,31747
-qm_slice,wire_length_um,176071
+qm_slice,wire_length_um,176031
 qm_top,bench_dequeue_latency_cycles,11
 qm_top,bench_slice_dequeue_mops,415
 qm_top,bench_slice_enqueue_mops,415
