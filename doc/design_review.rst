@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, and H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read. No requirement was eased.
+Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read, and P1 to P7 from the work on the cells that the layout adds (release 1.1). No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,39 @@ Each row is a fault that a review found by working a concrete case through the d
      - The specification's cell table showed placed counts of earlier layouts, and did not say what the layout adds to the synthesized netlists, 20% over the requirements' estimate in all.
      - The slice's planned size follows its routed count, and the area report names each added cell by the layout step that added it.
      - ``make area-report`` (runs/23)
+   * - P1
+     - serious
+     - Hold repair padded every scan chain link to the functional target of 25 ps, although a link near its target loses at most about 7 ps between the estimate and extraction. In release 1.0, 1,419 of the slice's 1,605 hold buffers fed a scan input.
+     - The links are repaired to 14 ps, derived from their measured loss and the cost of flat timing; every other endpoint keeps 25 ps. ``make hold-loss-slice`` fails where the target falls under that derivation.
+     - ``make hold-loss-slice``, sign-off slack of both levels and flat timing at FF (runs/25)
+   * - P2
+     - minor
+     - The run records put the scan hold buffers down to chains that link flops under different clock gates. The slice has two clock gates, and only 130 of its 4,832 links crossed between gate groups.
+     - The chains are stitched by clock gate group and then by location (7 links between groups). The hold target, not the stitching, was the cause (P1).
+     - scan stitch log and area report (runs/25)
+   * - P3
+     - serious
+     - Timing-driven placement timed on ideal clocks and kept the buffers of its own repair passes to the end: 1,365 in each slice and 2,225 in the top, while the slice ended 78 ps and the top 25 ps above the setup target.
+     - Placement keeps none of them, and repair after the tree adds what the built tree needs.
+     - area report and sign-off slack of both levels (runs/25)
+   * - P4
+     - serious
+     - The router's repair at the top's global route buffered 3,145 nets into or over the slices against noise that no limit asks for: 4,899 buffers, most of the top's 4,079 repeaters. Sign-off has no crosstalk analysis, so the margin they buy is not measured either.
+     - The noise cures are off at the top, and slew, load and wire length are repaired to their limits alone. The risk of crosstalk on the spine wires is open in the README.
+     - sign-off electrical and slack of the top (runs/25)
+   * - P5
+     - minor
+     - The collar check reported no collar level on ``u_link2``'s write enable. The collar is there (one AO32 cell), but timing repair had fed two of its pins from two buffers of the same signal, and the check counted them as two functional inputs.
+     - Inputs that carry one signal through buffers or inverters count as one. No RTL change is needed.
+     - ``make netlist-checks`` (runs/25)
+   * - P6
+     - minor
+     - The README gave release 1.0 a tag that the repository as landed does not carry.
+     - The README names release 1.0 by its commit, 31456c3, and says how it is rebuilt.
+     - README
+   * - P7
+     - minor
+     - The count of DRC windows checked over several draws was made by hand from the draws' notes. The sign-off reports give each draw's window count but not which windows it drew, so windows drawn twice could not be told apart.
+     - ``scripts/drc_windows.py`` finds the 10 um tile of each drawn window from the window's own GDS cut, refuses a cut that fits no tile or several, and counts the distinct tiles over all draws.
+     - the draws of runs/25
+

@@ -1,7 +1,7 @@
 Moguer-QM integration
 =====================
 
-The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. The figures here come from the release run of release 1.0, which built both levels from a clean checkout and signed them off.
+The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. The figures here come from the release run of release 1.1, which built both levels from a clean checkout and signed them off.
 
 Views
 -----
@@ -119,16 +119,16 @@ Timing across both levels
      - setup at SS
      - hold at FF
    * - func
-     - +38.5
-     - +7.0
+     - +32.6
+     - +8.5
    * - bist
-     - +67.1
-     - +7.0
+     - +42.0
+     - +8.5
    * - shift
-     - +2,473.6
-     - +7.0
+     - +2,460.4
+     - +8.5
 
-The worst setup path enters at ``s7_enq_data`` and ends at a slice's enqueue register. The worst hold paths run from an enqueue port into a slice and from a grant port into the spine. ``make clock-report`` gives the insertion of ``clk_core`` at SS as 419.9 to 452.8 ps over every flop and SRAM clock pin of both levels, with 32.9 ps of skew and 484.3 ps as the latest late arrival. Every path through an SRAM uses its typical view with a 10% derate, so its slack at SS and FF is an estimate.
+The worst setup path enters at ``s7_enq_data`` and ends at a slice's enqueue register. The worst hold paths run from an enqueue port into a slice and from a grant port into the spine. ``make clock-report`` gives the insertion of ``clk_core`` at SS as 430.2 to 461.6 ps over every flop and SRAM clock pin of both levels, with 31.4 ps of skew and 493.6 ps as the latest late arrival. Every path through an SRAM uses its typical view with a 10% derate, so its slack at SS and FF is an estimate.
 
 BIST
 ----
@@ -171,16 +171,16 @@ The block's grid is an M8 and M9 mesh that drops through M7 to the M6 straps of 
      - slice
      - top
    * - power on the workload, TT (estimate)
-     - 62.47 mW, 55.46 mW of it in the ten SRAMs
-     - 503.2 mW, 500 mW of it in the eight slices
+     - 62.56 mW, 55.46 mW of it in the ten SRAMs
+     - 503.7 mW, 500.8 mW of it in the eight slices
    * - static drop, VDD (estimate)
-     - 0.52% of the 1% share
+     - 0.60% of the 1% share
      - 1.77% of the 2% share
    * - static drop, VSS (estimate)
-     - 0.54% of the 1% share
+     - 0.56% of the 1% share
      - 1.86% of the 2% share
 
-The power comes from the sign-off runs of the release run, on the activity of the testbench's workload run. The SRAMs have no power view of their own beyond the typical one, and each is given 2.5 mW on top of it, so both the power and the drop that follows from it are estimates. The worst drops add to 2.40% on VSS.
+The power comes from the sign-off runs of the release run, on the activity of the testbench's workload run. The SRAMs have no power view of their own beyond the typical one, and each is given 2.5 mW on top of it, so both the power and the drop that follows from it are estimates. The top's run counts each slice copy at 62.6 mW, its own figure rounded up. The worst drops add to 2.42% on VSS.
 
 Measured figures
 ----------------
@@ -195,10 +195,10 @@ The figures below come from the routed layouts and their sign-off runs in the re
    * - die
      - 258.5 um by 628.8 um, slices 108.0 um by 148.5 um
    * - logic cells as routed
-     - 27,387 per slice, 9,691 in the top, 228,787 in all
+     - 25,936 per slice, 6,109 in the top, 213,597 in all
    * - scan chains
      - 64 slice chains of 605 flops, 4 top chains of 137 flops
    * - ``deq0_valid`` clock to output, first entry of the Liberty table
-     - 616 ps at SS, 448 ps at TT, 354 ps at FF
+     - 555 ps at SS, 406 ps at TT, 322 ps at FF
 
 The SRAM views are typical only, so every figure that rests on them (their timing at SS and FF, and their power) is an estimate.

@@ -8,7 +8,7 @@ Several ideas come from the reference documents. Store-once multicast and linked
 Levels and floorplan
 --------------------
 
-The block is built in two levels. The slice ``qm_slice`` holds the queues of one ingress pipe in about 27,400 logic cells as routed (the requirements estimated 22,000; see Cells, power and voltage thresholds) and ten SRAMs. It is hardened once and placed eight times, as ``u_slice0`` to ``u_slice7``. The top ``qm_top`` holds the slices and the spine, which steers grants, merges dequeued descriptors and carries the register bus, BIST control and reset distribution.
+The block is built in two levels. The slice ``qm_slice`` holds the queues of one ingress pipe in about 25,900 logic cells as routed (the requirements estimated 22,000; see Cells, power and voltage thresholds) and ten SRAMs. It is hardened once and placed eight times, as ``u_slice0`` to ``u_slice7``. The top ``qm_top`` holds the slices and the spine, which steers grants, merges dequeued descriptors and carries the register bus, BIST control and reset distribution.
 
 Slice
 ~~~~~
@@ -276,7 +276,7 @@ Every macro input passes through a collar, one 2:1 mux between the functional an
 Scan
 ----
 
-Scan flip-flops replace every flop after the floorplan, and the chains are stitched by location after global placement. Each slice has eight chains balanced within one flop, on its ports ``scan_in[7:0]`` and ``scan_out[7:0]``, and the chains are identical in both orientations. The top's own flops form four balanced chains. Top scan bit 8s+k is chain k of slice s, and bits 64 to 67 are the top chains. A lockup latch separates the two clock domains where a chain crosses them. ``scan_mode`` holds the clock gates open and makes the resets controllable from their pins. In shift mode both clocks run at 100 MHz in phase, their edges within 2 ns of each other at the pins. A lockup latch is open while its launching clock is low, so the first flop of the other domain has half a period of hold margin. Shift-mode timing takes the two clocks as one synchronous pair, with setup and hold checked on every path between them and the 2 ns added to the uncertainty between them.
+Scan flip-flops replace every flop after the floorplan, and the chains are stitched after global placement, by clock gate group and then by location. Each slice has eight chains balanced within one flop, on its ports ``scan_in[7:0]`` and ``scan_out[7:0]``, and the chains are identical in both orientations. The top's own flops form four balanced chains. Top scan bit 8s+k is chain k of slice s, and bits 64 to 67 are the top chains. A lockup latch separates the two clock domains where a chain crosses them. ``scan_mode`` holds the clock gates open and makes the resets controllable from their pins. In shift mode both clocks run at 100 MHz in phase, their edges within 2 ns of each other at the pins. A lockup latch is open while its launching clock is low, so the first flop of the other domain has half a period of hold margin. Shift-mode timing takes the two clocks as one synchronous pair, with setup and hold checked on every path between them and the 2 ns added to the uncertainty between them.
 
 Throughput
 ----------
@@ -320,37 +320,46 @@ The logic of about 22,000 cells was estimated at 2,900 um2, which at 53% utiliza
 Cells, power and voltage thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements estimated the slice at about 22,000 cells and the block at about 191,000 as placed. The table gives the logic cells (tap, filler and decap cells aside) of the synthesized netlists and of the routed layouts (runs/23), counted by the area report (``make area-report``). The slice's planned size is corrected from the estimate to its routed count of about 27,400 cells, as the spine's was, and no logic is added or taken away to meet an estimate.
+The requirements estimated the slice at about 22,000 cells and the block at about 191,000 as placed. The table gives the logic cells (tap, filler and decap cells aside) of the synthesized netlists and of the routed layouts (runs/25), counted by the area report (``make area-report``). The slice's planned size is corrected from the estimate to its routed count of about 25,900 cells, as the spine's was, and no logic is added or taken away to meet an estimate.
 
 =====================  ====================  ==============  =============
 part                   requirements (cells)  synthesized     routed
 =====================  ====================  ==============  =============
-slice, each of eight   22,000                24,146          27,387
-spine                  15,000                1,852           9,691
-block                  191,000               195,020         228,787
+slice, each of eight   22,000                24,146          25,936
+spine                  15,000                1,860           6,109
+block                  191,000               195,028         213,597
 =====================  ====================  ==============  =============
 
-The synthesized block is 2% over the requirements' estimate, and the layout steps add the rest of the 20%. The area report names each cell by the step that added it (the flow names the cells it adds by their purpose), and a cell that kept its synthesized name counts as synthesized even where it was resized:
+The synthesized block is 2% over the requirements' estimate, and the layout steps add the rest of the 12%. The area report names each cell by the step that added it (the flow names the cells it adds by their purpose), and a cell that kept its synthesized name counts as synthesized even where it was resized:
 
 =====================================  =======  =======  ========
 cells                                  slice    top      block
 =====================================  =======  =======  ========
-synthesized netlist                    24,146   1,852    195,020
-removed or merged in the layout        -278     -30      -2,254
-hold buffers                           1,605    323      13,163
-timing repair buffers                  1,386    1,890    12,978
-repeaters for slew, load and length    5        4,079    4,119
-port buffers                           313      1,441    3,945
-clock tree                             126      67       1,075
-timing repair gate remaps              84       37       709
+synthesized netlist                    24,146   1,860    195,028
+removed or merged in the layout        -302     -32      -2,448
+hold buffers                           322      477      3,053
+timing repair buffers                  406      1,058    4,306
+repeaters for slew, load and length    562      1,144    5,640
+port buffers                           312      1,461    3,957
+clock tree                             156      69       1,317
+timing repair gate remaps              334      40       2,712
 tie cells at slice inputs              0        30       30
 scan lockup latches                    0        2        2
-routed layout                          27,387   9,691    228,787
+routed layout                          25,936   6,109    213,597
 =====================================  =======  =======  ========
 
-In the slice, 1,407 of the 1,605 hold buffers drive a flop's scan input: a chain links neighbouring flops over short wires, and layout repairs their hold with the scan enable free (the layout constraints of each level). The spine grows five times: its synthesized logic is small, but it spans the 628.8 um height of the die between the slices' spine edges and the ports at its ends, so the repair of slew, load and wire length adds 4,079 repeaters, and its 1,464 signal pins take 1,441 port buffers. The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000 (runs/10); the spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000 (review R10).
+In the slice, 116 of the 322 hold buffers feed a scan input (1,419 of 1,605 in release 1.0), because the chain links are repaired to a target of their own (Hold repair targets). Placement keeps none of the buffers of its own timing-driven passes, so the slice's 562 repeaters are what the slew and load limits of its high-fanout nets need. The spine grows about three times: its synthesized logic is small, but it spans the 628.8 um height of the die between the slices' spine edges and the ports at its ends, so the repair of slew and load adds 1,144 repeaters, and its 1,464 signal pins take 1,461 port buffers. The router's noise cures, which buffered every net over the slices in release 1.0, are off (runs/25). The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000 (runs/10); the spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000 (review R10).
 
-Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells of the block. The area report counts them on the routed layouts (runs/23): SLVT is 671 of the slice's 27,387 logic cells (2.45%), none of the top's 9,691, and 5,368 of the block's 228,787 (2.35%). The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
+Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells of the block. The area report counts them on the routed layouts (runs/25): SLVT is 264 of the slice's 25,936 logic cells (1.02%), none of the top's 6,109, and 2,112 of the block's 213,597 (0.99%). The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
+
+Hold repair targets
+~~~~~~~~~~~~~~~~~~~
+
+Layout repairs hold at FF against its estimate of the wires, and sign-off reads the extracted layout, so each repair target must cover what a path loses between the two. We repair every endpoint of the slice to 25 ps, except the scan inputs that another scan flop feeds (the chain links), which get 14 ps. The eight chain heads, fed from ``scan_in`` over long wires, keep 25 ps. The top repairs all of its endpoints to 15 ps, as in release 1.0.
+
+The links' target is their largest loss near the target plus what flat timing costs inside a block. A repair leaves a link at its target or about one hold buffer above it, so a link counts as near when its estimated slack is under 30 ps. On the routed slice (runs/25) the near links lose at most 5.5 ps, and 99% of all 4,832 links lose under 4.1 ps. The few that lose more, up to 13.8 ps, have long wires and start from 30 ps or more. Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and we take 6 ps. That gives 11.5 ps, which rounds up to 12 ps, and we keep 14 ps because an earlier layout's near links lost up to 7.0 ps. The data inputs keep 25 ps because the pipe inputs set the hold window of flat timing (runs/20), and their own loss near the target reaches 6 ps.
+
+``make hold-loss-slice`` reads the hold slack of every scan and data input twice, on the repair's estimate and on the sign-off extraction. It fails if the links' target is under their near loss plus 6 ps, or if any scan input ends under 6 ps once extracted. On the layout built with a 13 ps target it failed, because a near link had lost 7.0 ps (runs/25).
 
 Port budgets
 ~~~~~~~~~~~~
