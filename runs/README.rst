@@ -224,3 +224,12 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - 0
      - 0 / 0
      - 3,947 slice, 968 top
+   * - 25_layout_cell_recovery
+     - both
+     - scan chain links' own hold target, no placement buffers, noise cures off at the top, the slice's clock aim pinned; SIGNOFF PASS at both levels with 213,597 logic cells
+     - +54.7 slice, +22.5 top
+     - 0
+     - +13.0 slice, +8.6 top
+     - 0
+     - 0 / 0
+     - 3,884 slice, 682 top
