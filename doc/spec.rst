@@ -357,7 +357,7 @@ Hold repair targets
 
 Layout repairs hold at FF against its estimate of the wires, and sign-off reads the extracted layout, so each repair target must cover what a path loses between the two. We repair every endpoint of the slice to 25 ps, except the scan inputs that another scan flop feeds (the chain links), which get 14 ps. The eight chain heads, fed from ``scan_in`` over long wires, keep 25 ps. The top repairs all of its endpoints to 15 ps, as in release 1.0.
 
-The links' target is their largest loss near the target plus what flat timing costs inside a block. A repair leaves a link at its target or about one hold buffer above it, so a link counts as near when its estimated slack is under 30 ps. On the routed slice (runs/25) the near links lose at most 5.5 ps, and 99% of all 4,832 links lose under 4.1 ps. The few that lose more, up to 13.8 ps, have long wires and start from 30 ps or more. Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and we take 6 ps. That gives 11.5 ps, which rounds up to 12 ps, and we keep 14 ps because an earlier layout's near links lost up to 7.0 ps. The data inputs keep 25 ps because the pipe inputs set the hold window of flat timing (runs/20), and their own loss near the target reaches 6 ps.
+The links' target is their largest loss near the target plus what flat timing costs inside a block. A repair leaves a link at its target or about one hold buffer above it, so a link counts as near when its estimated slack is under 30 ps. On the routed slice of release 1.1 (runs/26) the near links lose at most 5.5 ps, and 99% of all 4,832 links lose under 4.1 ps. The few that lose more, up to 12.6 ps, have long wires and start from 30 ps or more. Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and we take 6 ps. That gives 11.5 ps, which rounds up to 12 ps, and we keep 14 ps because an earlier layout's near links lost up to 7.0 ps. The data inputs keep 25 ps because the pipe inputs set the hold window of flat timing (runs/20), and their own loss near the target reaches 8.7 ps.
 
 ``make hold-loss-slice`` reads the hold slack of every scan and data input twice, on the repair's estimate and on the sign-off extraction. It fails if the links' target is under their near loss plus 6 ps, or if any scan input ends under 6 ps once extracted. On the layout built with a 13 ps target it failed, because a near link had lost 7.0 ps (runs/25).
 
