@@ -150,8 +150,14 @@ flat   hold   +7.0 ps, ``s2_enq_data[58]`` into slice 2                     +8.5
 
 ``make hold-loss-slice`` on the final slice (the whole run's FF extraction)::
 
-    scan input, chain link     4832     13.77      4.07     14.08     12.64         5.54
-    chain links: largest loss under 30 ps of estimate 5.54 ps + flat timing 6 ps = 12 ps; flow target 14 ps
+    kind                      count  max loss      99 %   min est   min ext max loss near
+    scan input, chain link     4832     12.58      4.07     14.41     12.99         5.47
+    scan input, chain head        8     23.77     19.12     29.40     20.96         7.56
+    data input                 4840     18.85      7.88     22.37     17.98         8.68
+    chain links: largest loss under 30 ps of estimate 5.47 ps + flat timing 6 ps = 12 ps; flow target 14 ps
+
+The recovery left the port buffers alone: no port that switches lost its buffer, and the
+top has 1,461 of them against 1,441, all set at placement.
 
 The netlist checks pass on the new layouts: scan flush of all 68 chains (42,228 bits, also
 with 2 ns of register clock skew either way), four-state reset, BIST fault runs naming slice
@@ -166,7 +172,31 @@ drawn from the new layouts.
 DRC draws
 ---------
 
-@@DRCDRAWS@@
+Beside the other runs, the drc group ran on the final layouts with further draws, each with
+its own ``--out`` (``signoff run signoff/qm_slice.toml --only drc --seed N -j 2 --out
+build/signoff/drc_slice_sN``, and the same for the top), two of the slice (seeds 2 and 3) and
+four of the top (seeds 2 to 5). Every draw passed with no violation; the top's took about
+two hours each, four at a time beside the release build. ``scripts/drc_windows.py`` found
+each drawn window's 10 um tile from its GDS cut and counted them over the whole run and the
+further draws::
+
+    level qm_slice, draws: 3, die 108.0 x 148.5 um, tiles of 10 um: 165
+    build/signoff/qm_slice_full  pass     36       0
+    build/signoff/drc_slice_s2   pass     36       0
+    build/signoff/drc_slice_s3   pass     36       0
+    distinct tiles: 70 of 165; unchecked: 95
+
+    level qm_top, draws: 5, die 258.498 x 628.83 um, tiles of 10 um: 1638
+    build/signoff/qm_top_full  pass     328      0
+    build/signoff/drc_top_s2   pass     328      0
+    build/signoff/drc_top_s3   pass     328      0
+    build/signoff/drc_top_s4   pass     328      0
+    build/signoff/drc_top_s5   pass     328      0
+    distinct tiles: 951 of 1638; unchecked: 687
+
+The script was seen to refuse a draw with one window's cut given twice, a cut with a shape
+added far from its window, and a cut whose shapes fit four tiles. Nothing is claimed for the
+95 and 687 windows that no draw checked.
 
 Not checked
 -----------
