@@ -233,3 +233,12 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - 0
      - 0 / 0
      - 3,884 slice, 682 top
+   * - 26_release_1.1
+     - both
+     - release 1.1 from a clean checkout of commit c02e44e: make signoff under the release bars and make handoff, SIGNOFF PASS at both levels
+     - +54.7 slice, +22.5 top
+     - 0
+     - +13.0 slice, +8.6 top
+     - 0
+     - 0 / 0
+     - 3,884 slice, 682 top
