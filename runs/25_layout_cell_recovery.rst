@@ -156,6 +156,18 @@ flat   hold   +7.0 ps, ``s2_enq_data[58]`` into slice 2                     +8.5
     data input                 4840     18.85      7.88     22.37     17.98         8.68
     chain links: largest loss under 30 ps of estimate 5.47 ps + flat timing 6 ps = 12 ps; flow target 14 ps
 
+The changed collar check was tried on two damaged copies of the placed slice netlist (made by
+hand, not kept). With ``u_link2``'s write enable wired straight to the functional signal it
+failed, as it must::
+
+    FAIL we_in            functional only, after buffer load_slew7160 buffer load_slew7159 buffer load_slew7156 inverter _22889_ inverter _22888_
+    collar check: FAIL, 10 macros, 1 pins failing
+
+With the collar cell's BIST input fed the functional signal instead, it passed and reported
+``gate(AO32x1_ASAP7_75t_R u_link2/_128_), BIST side constant``: the check counts levels, and
+does not ask that the BIST side reach the pin. Whether the BIST fault runs catch such a copy
+was not tried.
+
 The recovery left the port buffers alone: no port that switches lost its buffer, and the
 top has 1,461 of them against 1,441, all set at placement.
 
