@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Damaged copies of a top and slice netlist, each of which one of the netlist checks must refuse."""
+"""Damaged copies of a top and slice netlist, each of which one of the netlist checks must refuse.
+
+With --collar only the slice netlist is damaged, in one SRAM input's collar, for the collar check.
+"""
 
 import argparse
 import os
@@ -8,18 +11,26 @@ import shutil
 import sys
 
 import netlist_graph
+from collar_check import CollarCheck
 from netlist_scan_chains import ChainTracer
 
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--top-netlist', required=True)
+    parser.add_argument('--top-netlist')
     parser.add_argument('--slice-netlist', required=True)
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--top', default='qm_top')
     parser.add_argument('--slice', default='qm_slice')
+    parser.add_argument('--collar', action='store_true',
+                        help='damage the collar of one slice SRAM input; the top netlist, if given, is copied unchanged')
+    parser.add_argument('--collar-memory', default='u_link2')
+    parser.add_argument('--collar-pin', default='we_in')
     parser.add_argument('--out', required=True)
-    return parser.parse_args()
+    arguments = parser.parse_args()
+    if not arguments.collar and not arguments.top_netlist:
+        parser.error('--top-netlist is needed without --collar')
+    return arguments
 
 
 # ---------------------------------------------------------------- text edits
@@ -120,16 +131,73 @@ def driving_flop(netlist, port):
         net = netlist.connected(instance, cell.inputs[0])
 
 
+def collar_cases(arguments, cells, modules, top_text, slice_text):
+    """The collar of one SRAM input left out, and its BIST input fed the functional signal."""
+    netlist = netlist_graph.Netlist(modules[arguments.slice], cells, modules)
+    check = CollarCheck(netlist, 'bist_mode', 'u_bist.')
+    macros = [name for name in netlist.instances
+              if re.fullmatch(re.escape(arguments.collar_memory) + r'[./]u_macro', name)]
+    if len(macros) != 1:
+        raise ValueError('no single macro in %s: %s' % (arguments.collar_memory, macros))
+    macro = macros[0]
+    pin = arguments.collar_pin
+    net = netlist.connected(macro, pin)
+    if net is None:
+        raise ValueError('%s.%s is not connected' % (macro, pin))
+
+    # the collar cell behind the pin, and its functional and BIST inputs
+    collar_net, inverted = check.source(net)
+    collar = netlist.driver.get(collar_net, ('port', None))[0]
+    if inverted or collar == 'port' or check.collar_role(collar) != 'merge':
+        raise ValueError('%s.%s is not driven by a BIST merge cell' % (macro, pin))
+    inputs = netlist.input_pins(collar)
+    functional = [name for name in inputs if 'functional' in check.kinds_of(netlist.connected(collar, name))]
+    bist = [name for name in inputs if 'bist' in check.kinds_of(netlist.connected(collar, name))]
+    if len(bist) != 1 or set(functional) & set(bist):
+        raise ValueError('%s has BIST inputs %s and functional inputs %s' % (collar, bist, functional))
+    functional_text = get_pin(slice_text, arguments.slice, collar, functional[0]).strip()
+    cell_type = netlist.instances[collar].type
+
+    cases = {}
+    damaged = set_pin(slice_text, arguments.slice, macro, pin, functional_text)
+    cases['collar_missing'] = (top_text, damaged, '%s.%s takes %s, the functional side of %s (%s)'
+                               % (macro, pin, functional_text, collar, cell_type))
+    damaged = set_pin(slice_text, arguments.slice, collar, bist[0], functional_text)
+    cases['collar_bist_input'] = (top_text, damaged, '%s (%s), collar of %s.%s, takes %s on its BIST input %s'
+                                  % (collar, cell_type, macro, pin, functional_text, bist[0]))
+    return cases
+
+
+def write_cases(arguments, cases):
+    shutil.rmtree(arguments.out, ignore_errors=True)
+    for case, (top_copy, slice_copy, description) in cases.items():
+        folder = os.path.join(arguments.out, case)
+        os.makedirs(folder)
+        if top_copy is not None:
+            with open(os.path.join(folder, os.path.basename(arguments.top_netlist)), 'w') as copy:
+                copy.write(top_copy)
+        with open(os.path.join(folder, os.path.basename(arguments.slice_netlist)), 'w') as copy:
+            copy.write(slice_copy)
+        print('%-18s %s' % (case, description))
+
+
 def main():
     arguments = parse_arguments()
     cells = netlist_graph.read_liberty(arguments.liberty)
-    modules = netlist_graph.read_verilog([arguments.top_netlist, arguments.slice_netlist])
-    tracer = ChainTracer(modules, cells, 'scan_in', 'scan_out')
-    top_netlist = tracer.netlist(arguments.top)
-    with open(arguments.top_netlist) as source:
-        top_text = source.read()
+    netlists = [arguments.top_netlist, arguments.slice_netlist] if arguments.top_netlist else [arguments.slice_netlist]
+    modules = netlist_graph.read_verilog(netlists)
+    top_text = None
+    if arguments.top_netlist:
+        with open(arguments.top_netlist) as source:
+            top_text = source.read()
     with open(arguments.slice_netlist) as source:
         slice_text = source.read()
+    if arguments.collar:
+        write_cases(arguments, collar_cases(arguments, cells, modules, top_text, slice_text))
+        return 0
+
+    tracer = ChainTracer(modules, cells, 'scan_in', 'scan_out')
+    top_netlist = tracer.netlist(arguments.top)
     top = arguments.top
     cases = {}
 
@@ -189,15 +257,7 @@ def main():
                          'a line that is no Verilog')
     cases['timeout'] = (top_text, slice_text, 'unchanged')
 
-    shutil.rmtree(arguments.out, ignore_errors=True)
-    for case, (top_copy, slice_copy, description) in cases.items():
-        folder = os.path.join(arguments.out, case)
-        os.makedirs(folder)
-        with open(os.path.join(folder, os.path.basename(arguments.top_netlist)), 'w') as copy:
-            copy.write(top_copy)
-        with open(os.path.join(folder, os.path.basename(arguments.slice_netlist)), 'w') as copy:
-            copy.write(slice_copy)
-        print('%-16s %s' % (case, description))
+    write_cases(arguments, cases)
     return 0
 
 
