@@ -4,6 +4,7 @@
 import re
 import argparse
 import fnmatch
+import itertools
 import sys
 from collections import Counter, defaultdict
 
@@ -36,15 +37,25 @@ class CollarCheck:
     nothing but macro inputs. Buffers and inverters are reported but not counted. The first
     logic cell behind the pin that is neither ends the count, so a BIST merge folded into a
     functional mux costs no level.
+
+    Counting levels does not show that the BIST side reaches the pin. So every input pin is
+    also evaluated with the select port held at 1 and every other start point unknown, one
+    cell at a time over its truth table, and the pin must then follow registers of the BIST
+    engine and nothing else. A pin held constant in BIST mode, or one that a functional start
+    point can still change, fails.
     """
 
     def __init__(self, netlist, select, bist_prefix):
         self.netlist = netlist
         self.bist_prefix = bist_prefix
+        self.select_port = netlist.net(select)
         self.select_nets = self.select_tree(select)
         self.kinds = {}
         self.levels = {}
         self.dedicated = {}
+        self.tables = {}
+        self.settled = {}
+        self.bist_values = {}
 
     def select_tree(self, port):
         """The select port's net and every net it reaches through buffers and inverters."""
@@ -184,6 +195,112 @@ class CollarCheck:
         self.levels[net] = cells
         return cells
 
+    # ------------------------------------------------ BIST mode
+
+    def truth_table(self, cell, output):
+        key = (cell.name, output)
+        if key not in self.tables:
+            function = cell.function[output]
+            self.tables[key] = [netlist_graph.evaluate_function(function, dict(zip(cell.inputs, bits)))
+                                for bits in itertools.product((0, 1), repeat=len(cell.inputs))]
+        return self.tables[key]
+
+    def settle(self, cell, output, values):
+        """Output of a cell with some inputs unknown (None), and the unknown inputs that can change it."""
+        key = (cell.name, output, values)
+        if key in self.settled:
+            return self.settled[key]
+        table = self.truth_table(cell, output)
+        width = len(values)
+        free = [index for index, value in enumerate(values) if value is None]
+        base = sum(1 << (width - 1 - index) for index, value in enumerate(values) if value)
+        outputs = []
+        for choice in range(1 << len(free)):
+            row = base
+            for position, index in enumerate(free):
+                if choice >> position & 1:
+                    row |= 1 << (width - 1 - index)
+            outputs.append(table[row])
+        live = [index for position, index in enumerate(free)
+                if any(outputs[choice] != outputs[choice ^ (1 << position)] for choice in range(len(outputs)))]
+        value = outputs[0] if len(set(outputs)) == 1 else None
+        self.settled[key] = (value, live)
+        return self.settled[key]
+
+    def cell_inputs(self, instance):
+        cell = self.netlist.cell(instance)
+        return [self.netlist.connected(instance, pin) for pin in cell.inputs]
+
+    def evaluated(self, driver):
+        instance, output = driver
+        return instance != 'port' and self.logic(instance) and output in self.netlist.cell(instance).function
+
+    def bist_mode_value(self, net):
+        """0, 1 or None (unknown) of a net with the select at 1 and every other start point unknown."""
+        netlist = self.netlist
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.bist_values:
+                continue
+            driver = netlist.driver.get(current)
+            if current in ('0', '1'):
+                self.bist_values[current] = int(current)
+            elif current == self.select_port:
+                self.bist_values[current] = 1
+            elif current is None or driver is None or not self.evaluated(driver):
+                self.bist_values[current] = None
+            elif expanded:
+                values = tuple(self.bist_values.get(source) for source in self.cell_inputs(driver[0]))
+                self.bist_values[current] = self.settle(netlist.cell(driver[0]), driver[1], values)[0]
+            else:
+                stack.append((current, True))
+                stack.extend((source, False) for source in self.cell_inputs(driver[0])
+                             if source not in self.bist_values)
+        return self.bist_values[net]
+
+    def bist_mode_sources(self, net):
+        """Start points that can still change a net in BIST mode, as (kind, name)."""
+        netlist = self.netlist
+        sources = set()
+        seen = set()
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            if current in seen or self.bist_mode_value(current) is not None:
+                continue
+            seen.add(current)
+            driver = netlist.driver.get(current)
+            if current is None or driver is None:
+                sources.add(('undriven', current or 'unconnected input'))
+            elif driver[0] == 'port':
+                sources.add(('functional', driver[1]))
+            elif not self.evaluated(driver):
+                kind = 'bist' if driver[0].startswith(self.bist_prefix) else 'functional'
+                sources.add((kind, driver[0]))
+            else:
+                inputs = self.cell_inputs(driver[0])
+                values = tuple(self.bist_values.get(source) for source in inputs)
+                _, live = self.settle(netlist.cell(driver[0]), driver[1], values)
+                pending.extend(inputs[index] for index in live)
+        return sources
+
+    def bist_reach(self, net):
+        """Summary and findings of one macro input pin in BIST mode."""
+        value = self.bist_mode_value(net)
+        if value is not None:
+            return 'held at %d in BIST mode' % value, ['held at %d in BIST mode: the BIST side does not reach it' % value]
+        sources = self.bist_mode_sources(net)
+        others = sorted(name for kind, name in sources if kind != 'bist')
+        registers = sorted(name for kind, name in sources if kind == 'bist')
+        if others:
+            shown = ' '.join(others[:3]) + (' and %d more' % (len(others) - 3) if len(others) > 3 else '')
+            return 'in BIST mode from %s' % shown, \
+                ['in BIST mode it follows %s, not the BIST engine alone' % shown]
+        if len(registers) == 1:
+            return 'in BIST mode from %s' % registers[0], []
+        return 'in BIST mode from %d BIST registers' % len(registers), []
+
     def repeaters_before(self, net):
         chain = []
         while True:
@@ -194,31 +311,34 @@ class CollarCheck:
             net = self.netlist.connected(driver[0], self.netlist.cell(driver[0]).inputs[0])
 
     def input_pin(self, instance, pin):
-        """Kind, collar level count, repeaters, summary and findings of one macro input pin."""
+        """Kind, collar level count, repeaters, summary, findings and BIST reach of one macro input pin."""
         net = self.netlist.connected(instance, pin)
         if net is None:
-            return 'unconnected', None, 0, 'unconnected', ['unconnected']
+            return 'unconnected', None, 0, 'unconnected', ['unconnected'], False
         repeaters = self.repeaters_before(net)
         kinds = self.kinds_of(net)
         after = ''
         if repeaters:
             after = ', after ' + ' '.join('%s %s' % (kind, name) for name, kind in repeaters)
+        reach, findings = self.bist_reach(net)
+        reached = not findings
         if not kinds:
-            return 'constant', 0, len(repeaters), 'constant' + after, []
-        if 'functional' not in kinds:
-            return 'constant', 0, len(repeaters), 'BIST only (functional side constant)' + after, []
-        if not kinds & {'bist', 'select'}:
-            return 'missing', None, len(repeaters), 'functional only' + after, \
-                ['no BIST path and no select: the collar is missing']
-        path = self.collar_path(net)
-        cells = ' '.join('%s(%s %s)' % (role, self.netlist.instances[name].type, name) for name, role in path)
-        summary = '%d collar level(s)%s%s' % (len(path), ': ' + cells if cells else '', after)
-        if 'bist' not in kinds:
-            summary += ', BIST side constant'
-        findings = []
-        if len(path) > 1:
-            findings.append('%d collar levels after the functional logic' % len(path))
-        return 'collar', len(path), len(repeaters), summary, findings
+            kind, count, summary = 'constant', 0, 'constant' + after
+        elif 'functional' not in kinds:
+            kind, count, summary = 'constant', 0, 'BIST only (functional side constant)' + after
+        elif not kinds & {'bist', 'select'}:
+            kind, count, summary = 'missing', None, 'functional only' + after
+            findings = ['no BIST path and no select: the collar is missing'] + findings
+        else:
+            path = self.collar_path(net)
+            cells = ' '.join('%s(%s %s)' % (role, self.netlist.instances[name].type, name) for name, role in path)
+            kind, count = 'collar', len(path)
+            summary = '%d collar level(s)%s%s' % (len(path), ': ' + cells if cells else '', after)
+            if 'bist' not in kinds:
+                summary += ', BIST side constant'
+            if len(path) > 1:
+                findings = ['%d collar levels after the functional logic' % len(path)] + findings
+        return kind, count, len(repeaters), summary + '; ' + reach, findings, reached
 
     def read_pin(self, instance, pin, wrapper):
         """Capture flops fed by one macro read data bit, and findings."""
@@ -280,6 +400,7 @@ def main():
         cell = netlist.cell(macro)
         levels = Counter()
         input_pins = 0
+        reached_pins = 0
         repeaters = 0
         constant_pins = 0
         read_bits = 0
@@ -296,8 +417,9 @@ def main():
                 summary = '%d capture flop(s), %d buffer(s)' % (len(flops), buffers)
             else:
                 input_pins += 1
-                kind, count, pin_repeaters, summary, findings = check.input_pin(macro, pin_bit)
+                kind, count, pin_repeaters, summary, findings, reached = check.input_pin(macro, pin_bit)
                 repeaters += pin_repeaters
+                reached_pins += reached
                 if kind == 'constant':
                     constant_pins += 1
                 elif count is not None:
@@ -310,9 +432,9 @@ def main():
         failures += macro_failures
         rows.append((wrapper, input_pins, levels[0], levels[1],
                      sum(count for level, count in levels.items() if level > 1), constant_pins,
-                     repeaters, read_bits, len(capture_flops), read_buffers, macro_failures))
+                     reached_pins, repeaters, read_bits, len(capture_flops), read_buffers, macro_failures))
 
-    header = ('memory', 'inputs', 'level 0', 'level 1', 'level 2+', 'constant', 'repeaters',
+    header = ('memory', 'inputs', 'level 0', 'level 1', 'level 2+', 'constant', 'from BIST', 'repeaters',
               'read bits', 'captures', 'rd bufs', 'failing')
     table = ['%-10s' % header[0] + ''.join('%10s' % title for title in header[1:])]
     for row in rows:
