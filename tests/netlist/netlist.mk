@@ -24,10 +24,10 @@ NETLIST_LIBS  ?= $(foreach vt,R L SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib
                  $(foreach name,$(NETLIST_SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 NETLIST_SRAM_MODELS ?= $(foreach name,$(NETLIST_SRAMS),model/$(name).sv)
 
-.PHONY: netlist-verilog collar-check scan-flush reset-4state bist-netlist netlist-checks
+.PHONY: netlist-verilog collar-check collar-check-damaged scan-flush reset-4state bist-netlist netlist-checks
 .PHONY: netlist-top netlist-top-damaged
 
-netlist-checks: collar-check scan-flush reset-4state bist-netlist
+netlist-checks: collar-check collar-check-damaged scan-flush reset-4state bist-netlist
 
 # ---------------------------------------------------------------- netlist and cell models
 
@@ -209,3 +209,27 @@ netlist-top-damaged: netlist-top
 	@$(call expect_failure,timeout,bist-netlist BIST_FAULTS=clean NETLIST_SIM_LIMIT=1,sending signal)
 	@mkdir -p $(DAMAGED)/missing
 	@$(call expect_failure,missing,reset-4state NETLIST_MORE=$(abspath $(DAMAGED))/missing/qm_slice.v,No rule to make target)
+
+# ---------------------------------------------------------------- damaged collars
+
+# Two copies of the slice netlist: u_link2's write enable wired past its collar, and its
+# collar cell fed the functional write enable on its BIST input. The collar check must refuse
+# each for the reason given. The BIST fault runs catch the second only where the functional
+# write enable is low on the March write cycles, which depends on the slice's slot phase.
+COLLAR_DAMAGED = $(NETLIST_BUILD)/collar_damaged
+
+# $(call collar_refused,CASE,TEXT EXPECTED IN THE LOG)
+collar_refused = if $(MAKE) --no-print-directory collar-check NETLIST_BUILD=$(COLLAR_DAMAGED)/$(1) \
+                   > $(COLLAR_DAMAGED)/$(1).log 2>&1; then \
+                   echo "NOT CAUGHT $(1): passed"; exit 1; \
+                 elif grep -q '$(2)' $(COLLAR_DAMAGED)/$(1).log; then \
+                   echo "caught $(1): $$(grep -m 1 '$(2)' $(COLLAR_DAMAGED)/$(1).log | cut -c 1-160)"; \
+                 else \
+                   echo "FAILED OTHERWISE $(1) (see $(COLLAR_DAMAGED)/$(1).log)"; exit 1; \
+                 fi
+
+collar-check-damaged: collar-check
+	$(PYTHON) scripts/netlist_damage.py --collar --slice-netlist $(NETLIST_V) --liberty $(NETLIST_LIBS) \
+	  --out $(COLLAR_DAMAGED)
+	@$(call collar_refused,collar_missing,the collar is missing)
+	@$(call collar_refused,collar_bist_input,not the BIST engine alone)
