@@ -15,15 +15,21 @@ SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(ASAP7_LIBS)/$(name).lib)
 SLICE_SYNTH   = $(SLICE_BUILD)/synth
 SLICE_NETLIST = $(SLICE_SYNTH)/qm_slice.v
 
+# The slice's synthesis into the folder $(1) from the RTL files $(2), as a recipe that
+# the slice's rule and an ECO's (eco/eco.mk) share, so both get the same settings.
 # gatesyn warns (SDC-002) and goes on where a constraint fails or matches nothing; the
 # flow stops there instead.
+define slice_synthesis
+@mkdir -p $(1)
+FLOW_HOME=$(FLOW_HOME) $(GATESYN) --run-record $(1)/run.json tools/synth.tcl \
+  qm_slice constraints/slice/flow.sdc $(1) $(THREADS) $(2) \
+  > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+@if grep -E 'SDC-00[0-9]' $(1)/synth.log; then echo "synthesis: constraint faults"; rm -f $@; exit 1; fi
+@grep -E 'FLOW-040' $(1)/synth.log; cat $(1)/summary.txt
+endef
+
 $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
-	@mkdir -p $(SLICE_SYNTH)
-	FLOW_HOME=$(FLOW_HOME) $(GATESYN) --run-record $(SLICE_SYNTH)/run.json tools/synth.tcl \
-	  qm_slice constraints/slice/flow.sdc $(SLICE_SYNTH) $(THREADS) $(SLICE_RTL) \
-	  > $(SLICE_SYNTH)/synth.log 2>&1 || (tail -20 $(SLICE_SYNTH)/synth.log; exit 1)
-	@if grep -E 'SDC-00[0-9]' $(SLICE_SYNTH)/synth.log; then echo "synthesis: constraint faults"; rm -f $@; exit 1; fi
-	@grep -E 'FLOW-040' $(SLICE_SYNTH)/synth.log; cat $(SLICE_SYNTH)/summary.txt
+	$(call slice_synthesis,$(SLICE_SYNTH),$(SLICE_RTL))
 
 # ---------------------------------------------------------------- slice layout
 
