@@ -264,6 +264,8 @@ Each reset is synchronized in its own domain and then used synchronously. No por
 
 The walk waits while ``bist_mode`` is high, with ``enq_ready`` and the credits held, because the collars would otherwise discard its writes (review R8). Register accesses are held only during the reset and while the walk actually runs. BIST can therefore be started and read with ``bist_mode`` high from power-up (review S2).
 
+Release 1.2 adds two slice register functions, which release 1.1 and its layout lack (Moguer-QM interface, section Register port, Slice registers). A STATUS write with bit 3 set clears GRANT_OVERFLOW, and CONTROL bit 12 refuses every copy as a threshold refusal does. Both are decoded where a table write is, two cycles before the slice acknowledges. The clear is a one-cycle pulse into the dequeue pipeline's overflow flop, where an overflow in the same cycle wins. The refuse bit is a flop that is ORed into the admission borrow register beside the headroom, so the one-cycle admission loop is unchanged. A core reset clears both. The layout takes the change as a metal-only ECO on spare cells, and the RTL and bench of release 1.1 stay frozen, with the change kept as patches beside them.
+
 BIST
 ----
 
