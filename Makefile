@@ -114,6 +114,7 @@ bist-unit:
 include tests/netlist/netlist.mk
 include flow/flat/flat.mk
 include handoff/handoff.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------- sign-off of every level
 
