@@ -7,6 +7,8 @@
 # near the spine edge where the scan pins are. SDFH has only QN, so every stage inverts and a
 # chain of n flops shifts out its input inverted n times.
 
+source [file join [file dirname [info script]] spares.tcl]
+
 set block [ord::get_db_block]
 set chain_count 8
 

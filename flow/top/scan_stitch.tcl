@@ -8,6 +8,8 @@
 # through the west half of its flops and back north through the east half. SDFH has only
 # QN, so every stage inverts.
 
+source [file join [file dirname [info script]] spares.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set first_bit 64

@@ -71,7 +71,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/top/outline.tcl 
 place-top: $(TOP_BUILD)/place/qm_top.def
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/scan_stitch.tcl flow/top/port_buffers.tcl \
-	flow/top/pipe_buffers.tcl flow/top/place_repair.tcl
+	flow/top/pipe_buffers.tcl flow/top/place_repair.tcl flow/top/spares.tcl flow/spare_cells.tcl
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place
 	$(call top_sdc,3_place)
 	@grep -E 'Scan chain|Port buffers|pipe port buffers' $(TOP_LOGS)/3_3_place_gp.log
