@@ -37,6 +37,7 @@ set origins {
   {hold buffers}                        {^hold\d+}
   {scan lockup latches}                 {^scan_lockup_}
   {tie cells at slice inputs}           {^u_slice\d+_\d+$}
+  {spare cells}                         {^spare_\d+_}
 }
 proc origin {name} {
   foreach {label pattern} $::origins {
@@ -97,6 +98,8 @@ proc feeds_scan_input {inst} {
   return 0
 }
 set scan_hold 0
+set spare_area 0.0
+set spare_masters [dict create]
 
 array set count {logic 0 tap 0 physical 0 macro 0}
 array set vt_count {R 0 L 0 SL 0}
@@ -128,6 +131,11 @@ foreach inst [$block getInsts] {
     set vt_area($vt) [expr {$vt_area($vt) + $a}]
     set from [origin [$inst getName]]
     dict incr origin_count $from
+    if {$from eq "spare cells"} {
+      set spare_area [expr {$spare_area + $a}]
+      regexp {^spare_\d+_(\w+)$} [$inst getName] -> spare_kind
+      dict lappend spare_masters $spare_kind [$master getName]
+    }
     if {$from eq "hold buffers" && [feeds_scan_input $inst]} {
       incr scan_hold
     }
@@ -157,6 +165,27 @@ puts [format "core                %22.1f um2" $core_area]
 puts [format "die                 %22.1f um2" $die_area]
 puts [format "cells and macros over the core  %.1f %%" [expr {100.0 * ($area(logic) + $area(macro)) / $core_area}]]
 puts [format "cells, taps and macros over the core  %.1f %%" [expr {100.0 * ($area(logic) + $area(tap) + $area(macro)) / $core_area}]]
+
+# spare cells
+# Each kind must stand in every island as the cell that the islands were given, since no
+# repair may remove or resize a spare.
+if {![dict exists $origin_count {spare cells}]} {
+  puts "FAIL  no spare cells in $::env(DEF)"
+  exit 1
+}
+set spare_count [dict get $origin_count {spare cells}]
+puts [format "spare cells         %8d  %12.1f um2  %5.2f %% of the logic cell area" $spare_count $spare_area \
+  [expr {100.0 * $spare_area / $area(logic)}]]
+dict for {kind masters} $spare_masters {
+  set kinds [lsort -unique $masters]
+  puts [format "  spare %-6s %5d  %s" $kind [llength $masters] [join $kinds " "]]
+  if {[llength $kinds] != 1 || [llength $masters] != [llength [dict get $spare_masters tie]]} {
+    puts "FAIL  spare $kind: [llength $masters] cells of [llength $kinds] masters"
+    exit 1
+  }
+}
+puts [format "cells and macros over the core, spare cells aside  %.1f %%" \
+  [expr {100.0 * ($area(logic) - $spare_area + $area(macro)) / $core_area}]]
 
 # threshold voltages of the logic cells
 foreach vt {R L SL} label {RVT LVT SLVT} {

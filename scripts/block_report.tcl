@@ -10,12 +10,17 @@ proc figures {file} {
   close $channel
   set found [dict create]
   foreach line [split $text \n] {
-    if {[regexp {^logic cells +(\d+) } $line -> n]} { dict set found logic $n }
+    if {[regexp {^logic cells +(\d+) +([\d.]+) um2} $line -> n a]} { dict set found logic $n; set ::logic_area($file) $a }
+    if {[regexp {^spare cells +(\d+) +([\d.]+) um2} $line -> n a]} { set ::spare_area($file) $a }
     if {[regexp {^logic cells (RVT|LVT|SLVT) +(\d+) } $line -> vt n]} { dict set found $vt $n }
     if {[regexp {^synthesized netlist +(\d+) } $line -> n]} { dict set found synthesized $n }
     if {[regexp {^  kept in the layout +(\d+)$} $line -> n]} { dict set found kept $n }
     if {[regexp {^  added: (.+?) +(\d+)$} $line -> label n]} { dict set found "added: $label" $n }
     if {[regexp {^    of which on scan inputs +(\d+)$} $line -> n]} { dict set found "  of which on scan inputs" $n }
+  }
+  if {![info exists ::spare_area($file)]} {
+    puts "FAIL  $file has no spare cell figure"
+    exit 1
   }
   foreach key {logic RVT LVT SLVT synthesized kept} {
     if {![dict exists $found $key]} {
@@ -54,3 +59,10 @@ if {$share > 28.0} {
   puts "FAIL  the block's SLVT share is over 28 %"
   exit 1
 }
+
+# spare cells of the block and the cell count target of release 1.2
+set spare [expr {$copies * $spare_area($slice_report) + $spare_area($top_report)}]
+set logic_total [expr {$copies * $logic_area($slice_report) + $logic_area($top_report)}]
+puts [format "spare cells, block %.1f um2, %.2f %% of %.1f um2 of logic cells" $spare [expr {100.0 * $spare / $logic_total}] $logic_total]
+puts [format "logic cells, block %d, release target at most 220000: %s" $block_logic \
+  [expr {$block_logic <= 220000 ? "met" : "missed"}]]
