@@ -78,7 +78,8 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb flo
 	$(call slice_def,2_4_floorplan_pdn)
 	cp $(SLICE_RESULTS)/2_4_floorplan_pdn.def $(SLICE_RESULTS)/2_floorplan.def
 
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan_stitch.tcl flow/slice/port_buffers.tcl
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan_stitch.tcl flow/slice/port_buffers.tcl \
+  flow/slice/spares.tcl flow/spare_cells.tcl
 	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call slice_def,3_3_place_gp)
 
@@ -191,3 +192,53 @@ $(SLICE_VIEWS)/qm_slice.lef: $(SLICE_FINAL)/qm_slice.def $(SLICE_FINAL)/qm_slice
 	    || { tail -20 $(SLICE_LOGS)/views_$${corner%%:*}.log; exit 1; }; \
 	done
 	cp $(SLICE_FINAL)/qm_slice.gds $(SLICE_FINAL)/qm_slice.v $(SLICE_FINAL)/qm_slice.spef $(SLICE_VIEWS)
+
+# ---------------------------------------------------------------- slice ECO
+
+# The ECO edits a copy of the base's routed database in a variant of its own (eco), whose
+# final report and GDS are the flow's, as for the base.
+ECO_SLICE_BUILD   = $(BUILD)/eco/slice
+ECO_SLICE_RESULTS = $(SLICE_WORK)/results/asap7/qm_slice/eco
+ECO_SLICE_LOGS    = $(SLICE_WORK)/logs/asap7/qm_slice/eco
+ECO_SLICE_ORFS    = $(SLICE_ORFS) FLOW_VARIANT=eco
+ECO_SLICE_FINAL   = $(ECO_SLICE_BUILD)/final
+ECO_SLICE_VIEWS   = $(ECO_SLICE_BUILD)/views
+
+$(ECO_SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb eco/slice_changes.txt flow/slice/eco.tcl flow/slice/eco_merge.tcl
+	rm -rf $(ECO_SLICE_RESULTS) $(ECO_SLICE_LOGS)
+	mkdir -p $(ECO_SLICE_RESULTS) $(ECO_SLICE_LOGS) $(ECO_SLICE_BUILD)/reports
+	$(ECO_SLICE_ORFS) RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=eco \
+	  ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_CHANGES=$(abspath eco/slice_changes.txt) \
+	  ECO_RESULTS=$(ECO_SLICE_RESULTS) ECO_REPORT=$(abspath $(ECO_SLICE_BUILD))/reports/eco.txt ECO_FROZEN_LAYERS="M5 M6" \
+	  run > /dev/null 2>&1 || { grep -E '^Error|error' $(ECO_SLICE_LOGS)/eco.log | tail -5; exit 1; }
+	$(ECO_SLICE_ORFS) RUN_SCRIPT=$(abspath flow/slice/eco_merge.tcl) RUN_LOG_NAME_STEM=eco_merge \
+	  ECO_RESULTS=$(ECO_SLICE_RESULTS) run > /dev/null 2>&1 \
+	  || { grep -E '^Error|error' $(ECO_SLICE_LOGS)/eco_merge.log | tail -5; exit 1; }
+	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_RESULTS)/6_1_fill.sdc $(ECO_SLICE_RESULTS)
+	@cat $(ECO_SLICE_BUILD)/reports/eco.txt
+
+$(ECO_SLICE_RESULTS)/6_final.odb: $(ECO_SLICE_RESULTS)/6_1_fill.odb
+	$(ECO_SLICE_ORFS) do-6_final.sdc do-6_report
+	@grep -E 'Routed timing' $(ECO_SLICE_LOGS)/6_report.log
+
+$(ECO_SLICE_FINAL)/qm_slice.def: $(ECO_SLICE_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_SLICE_FINAL)
+	cp $(ECO_SLICE_RESULTS)/6_final.def $@
+	cp $(ECO_SLICE_RESULTS)/6_final.v $(ECO_SLICE_FINAL)/qm_slice.v
+	cp $(ECO_SLICE_RESULTS)/6_final.spef $(ECO_SLICE_FINAL)/qm_slice.spef
+
+$(ECO_SLICE_FINAL)/qm_slice.gds: $(ECO_SLICE_FINAL)/qm_slice.def
+	$(ECO_SLICE_ORFS) do-gds > $(ECO_SLICE_LOGS)/6_gds.log 2>&1 || (tail -20 $(ECO_SLICE_LOGS)/6_gds.log; exit 1)
+	cp $(ECO_SLICE_RESULTS)/6_final.gds $@
+
+$(ECO_SLICE_VIEWS)/qm_slice.lef: $(ECO_SLICE_FINAL)/qm_slice.def $(ECO_SLICE_FINAL)/qm_slice.gds flow/slice/views.tcl $(SLICE_SDC)
+	mkdir -p $(ECO_SLICE_VIEWS)/sdc
+	cp constraints/slice/*.sdc $(ECO_SLICE_VIEWS)/sdc
+	sed -i '/set_driving_cell/d' $(ECO_SLICE_VIEWS)/sdc/clock.sdc
+	for corner in slow:SS typ:TT fast:FF; do \
+	  $(ECO_SLICE_ORFS) RUN_SCRIPT=$(abspath flow/slice/views.tcl) RUN_LOG_NAME_STEM=views_$${corner%%:*} \
+	    VIEW_CORNER=$${corner%%:*} VIEW_NAME=$${corner##*:} VIEW_SDC=$(abspath $(ECO_SLICE_VIEWS))/sdc/flow.sdc \
+	    VIEW_DIR=$(abspath $(ECO_SLICE_VIEWS)) run > /dev/null 2>&1 \
+	    || { tail -20 $(ECO_SLICE_LOGS)/views_$${corner%%:*}.log; exit 1; }; \
+	done
+	cp $(ECO_SLICE_FINAL)/qm_slice.gds $(ECO_SLICE_FINAL)/qm_slice.v $(ECO_SLICE_FINAL)/qm_slice.spef $(ECO_SLICE_VIEWS)
