@@ -79,7 +79,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci rtl-top rtl-slice bist-unit
 
 # what every landing must pass
-CI_TARGETS = rtl-top rtl-slice bist-unit place-slice equiv-slice check-floorplan early-slice early-top
+CI_TARGETS = rtl-top rtl-slice eco-rtl-top eco-rtl-slice bist-unit place-slice equiv-slice check-floorplan early-slice early-top
 
 # CI does not route the slice, so the top is synthesized and checked against views of the
 # placed slice.
