@@ -34,9 +34,9 @@ as its threshold would) and the testbench, whose runs stay the same:
   and sweeps an overflow burst against a clearing write: an overflow before the request ends
   cleared, one after the acknowledge ends set, and one in between may end either way;
 * the admission run sets and clears CONTROL bit 12 on every slice while all slices enqueue
-  and dequeue, and checks the release port, THRESHOLD, the refused queues' DROPPED and the bit
-  read back against the model; the slice being written takes no packet while the write is in
-  flight, whose outcome the interface leaves free;
+  and dequeue, and checks the release port, THRESHOLD, ACCEPTED and DROPPED of a queue that
+  refused copies meanwhile, and the bit read back, against the model; the slice being written
+  takes no packet while the write is in flight, whose outcome the interface leaves free;
 * the register reset run reads CONTROL's reserved bits and checks that a core reset clears the
   bit in every slice.
 

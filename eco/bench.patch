@@ -231,7 +231,7 @@ diff -ruN a/tb/qm_tb.sv b/tb/qm_tb.sv
    endtask
  
    task automatic overflow_burst(int s, int base);
-@@ -2008,6 +2150,97 @@
+@@ -2008,6 +2150,103 @@
        check_slice_counts(1);
        drain("profile table");
      end
@@ -283,13 +283,17 @@ diff -ruN a/tb/qm_tb.sv b/tb/qm_tb.sv
 +  // buffer released when the whole packet is refused. Thresholds are open
 +  // again, so every other outcome is fixed.
 +  task automatic refuse_all_in_traffic();
++    int dropped_before [SLICES][QUEUES];
 +    int start;
-+    int checked;
 +    int q;
++    int found;
 +
 +    for (int s = 0; s < SLICES; s++) begin
 +      open_admission(s);
 +      check_reg(slice_address(s, REG_CONTROL), 32'h0, $sformatf("slice %0d CONTROL", s));
++      for (int k = 0; k < QUEUES; k++) begin
++        dropped_before[s][k] = model[s].dropped[k];
++      end
 +    end
 +    enqueue_mode = ENQUEUE_WORKLOAD;
 +    grant_mode = GRANTS_WORKLOAD;
@@ -298,7 +302,7 @@ diff -ruN a/tb/qm_tb.sv b/tb/qm_tb.sv
 +      for (int s = round; s < SLICES; s += 2) begin
 +        set_refuse_all(s, (s < 4) ? 32'h0000_1000 : 32'hffff_ffff);
 +      end
-+      wait_cycles(300);
++      wait_cycles(200);
 +      for (int s = round; s < SLICES; s += 2) begin
 +        check_reg(slice_address(s, REG_CONTROL), 32'h0000_1000, $sformatf("slice %0d CONTROL with refuse-all set", s));
 +        check_reg(slice_address(s ^ 1, REG_CONTROL), 32'h0, $sformatf("slice %0d CONTROL beside a refusing slice", s ^ 1));
@@ -306,30 +310,32 @@ diff -ruN a/tb/qm_tb.sv b/tb/qm_tb.sv
 +      for (int s = round; s < SLICES; s += 2) begin
 +        set_refuse_all(s, (s < 4) ? 32'h0000_0000 : 32'hffff_efff);
 +      end
-+      wait_cycles(300);
++      wait_cycles(200);
 +    end
 +    drain("refuse all");
 +
++    // THRESHOLD, and the counts of a queue that refused copies meanwhile
 +    for (int s = 0; s < SLICES; s++) begin
 +      check_reg(slice_address(s, REG_CONTROL), 32'h0, $sformatf("slice %0d CONTROL after refuse-all", s));
-+      check_slice_counts(s);
++      check_cause(s, REG_THRESHOLD, "THRESHOLD");
 +      start = random_below(QUEUES);
-+      checked = 0;
-+      for (int i = 0; i < QUEUES && checked < 2; i++) begin
++      found = -1;
++      for (int i = 0; i < QUEUES && found < 0; i++) begin
 +        q = (start + i) % QUEUES;
-+        if (model[s].dropped[q] > 0) begin
-+          check_queue_counts(s, q);
-+          checked++;
++        if (model[s].dropped[q] > dropped_before[s][q]) begin
++          found = q;
 +        end
 +      end
-+      if (checked == 0) begin
++      if (found < 0) begin
 +        fail($sformatf("bench: slice %0d refused no copy while refuse-all was set", s));
++      end else begin
++        check_queue_counts(s, found);
 +      end
 +    end
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2207,6 +2440,11 @@
+@@ -2207,6 +2446,11 @@
      check_reg(slice_address(4, REG_BIST_RESULT + 12'd10), 32'h0, "slice BIST_RESULT 10");
      check_reg(slice_address(4, 12'h800), 32'h0, "slice 0x800");
      check_reg(slice_address(7, REG_ACCEPTED + 12'h33), 32'h0, "ACCEPTED");
@@ -341,7 +347,7 @@ diff -ruN a/tb/qm_tb.sv b/tb/qm_tb.sv
  
      // register port reset with a write in flight, then a read right after
      old_value = 32'hdead_beef;
-@@ -2327,6 +2565,25 @@
+@@ -2327,6 +2571,25 @@
      drain("after register resets");
      check_free(6);
      check_reg(spine_address(REG_INIT_DONE), 32'h0000_00ff, "INIT_DONE");
