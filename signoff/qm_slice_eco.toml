@@ -8,13 +8,13 @@ synth = "build/eco/slice/synth/qm_slice.v"
 def = "build/eco/slice/final/qm_slice.def"
 gds = "build/eco/slice/final/qm_slice.gds"
 
-# the routed slice of release 1.1, whose cells, pins and clock tree stay; spare cells are
-# wired on M5 and M6
+# the routed slice of release 1.1, whose cells, pins, clock tree and M5 and M6 wiring stay;
+# the spare cells are wired below M5
 [frozen]
 start = "build/slice/final/qm_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M5", "M6"]
-reason = "release 1.2's change is a metal-only ECO on the spare cells of release 1.1's routed slice, rewired on M5 and M6, with every cell, port, pin and clock tree cell kept"
+reason = "release 1.2's change is a metal-only ECO on the spare cells of release 1.1's routed slice: every cell, port, pin and clock tree cell stays where it was, and the wiring of M5 and M6, which carries the enqueue and release pins over the SRAMs and the supply straps, is left as it was"
 
 # modes: functional, memory BIST at clk_core, scan shift at 100 MHz
 [[mode]]

@@ -13,12 +13,12 @@ synth = "build/top/synth/qm_top.v"
 def = "build/eco/top/final/qm_top.def"
 gds = "build/eco/top/final/qm_top.gds"
 
-# the routed top of release 1.1: its netlist, cells, pins and clock tree stay
+# the routed top of release 1.1: its netlist, cells, pins, clock tree and wiring stay
 [frozen]
 start = "build/top/final/qm_top.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-reason = "release 1.2's change lies inside the slices; the top keeps release 1.1's netlist and placement and takes the slice's ECO views and GDS, with only its routing allowed to change"
+reason = "release 1.2's change lies inside the slices, whose pins do not move; the top keeps release 1.1's netlist, placement, clock tree and wiring on every routing layer, and only takes the slice's ECO views and GDS"
 
 # modes: functional, memory BIST at clk_core, scan shift at 100 MHz
 [[mode]]
