@@ -302,7 +302,7 @@ Slice registers (bits 15:12 = i + 1)
    * - 0x003
      - CONTROL
      - RW, release 1.2
-     - bit 12 REFUSE_ALL: every copy refused (see below); reset 0
+     - bit 23 REFUSE_ALL: every copy refused (see below); reset 0
    * - 0x010
      - THRESHOLD
      - RO
@@ -367,7 +367,7 @@ The drop-cause counters are 32 bits and wrap. A read of ACCEPTED or DROPPED uses
 Release 1.2 makes GRANT_OVERFLOW write-one-to-clear and adds CONTROL. Release 1.1 and its layout, on which release 1.2's layout is built, lack both: there STATUS is read-only, GRANT_OVERFLOW is cleared only by a core reset, and 0x003 names no register.
 
 * GRANT_OVERFLOW: a write of STATUS with bit 3 set clears the bit, and a write with bit 3 clear leaves it. Bits 2:0 ignore writes, and no other access clears the bit. An overflow sets it whatever a write does in the same cycle. The clearing write is in flight from the rise of its ``reg_req`` to the rise of its ``reg_ack``. If every grant that overflows the grant queue is on the ``gnt`` ports before the request rises, the write leaves the bit clear; if one is on the ports after the acknowledge has risen, the bit is set afterwards. An overflow by grants on the ports while the write is in flight may leave the bit set or clear.
-* REFUSE_ALL (CONTROL bit 12): while it is set, every copy of the slice is refused as a threshold refusal is. The copy is counted in THRESHOLD and in its queue's DROPPED, and the packet's buffer is released on ``rel_*`` once all its copies are refused. A packet refused whole (empty bitmap, no free descriptor) keeps its cause. The other bits of CONTROL read 0 and ignore writes. A write of the bit applies to every copy admitted from the second cycle after the write's acknowledge has been raised in the core, as a threshold write does, and its effect on a copy admitted while the write is in flight is free. Dequeues, BIST and the register port work as before, and a core reset clears the bit.
+* REFUSE_ALL (CONTROL bit 23): while it is set, every copy of the slice is refused as a threshold refusal is. The copy is counted in THRESHOLD and in its queue's DROPPED, and the packet's buffer is released on ``rel_*`` once all its copies are refused. A packet refused whole (empty bitmap, no free descriptor) keeps its cause. The other bits of CONTROL read 0 and ignore writes. A write of the bit applies to every copy admitted from the second cycle after the write's acknowledge has been raised in the core, as a threshold write does, and its effect on a copy admitted while the write is in flight is free. Dequeues, BIST and the register port work as before, and a core reset clears the bit.
 
 Test ports
 ----------

@@ -5,7 +5,7 @@ diff -ruN a/tb/qm_ref_model.sv b/tb/qm_ref_model.sv
      int    profile[QUEUES];
      logic [20:0] threshold[8][4];
  
-+    // CONTROL bit 12 (release 1.2): every copy is refused as by its threshold
++    // CONTROL bit 23 (release 1.2): every copy is refused as by its threshold
 +    bit    refuse_all;
 +
      // free counts and the packets in the pool
@@ -130,7 +130,7 @@ diff -ruN a/tb/qm_tb.sv b/tb/qm_tb.sv
 +      check_status_word(s, 1'b1, "after writes that leave GRANT_OVERFLOW");
 +    end
 +
-+    // Cleared slice by slice: the next slice keeps it, and bit 12 of a
++    // Cleared slice by slice: the next slice keeps it, and bit 23 of a
 +    // STATUS write does not reach CONTROL
 +    for (int s = 0; s < SLICES; s++) begin
 +      reg_write_word(slice_address(s, REG_STATUS), (s % 2 == 0) ? 32'h0000_0008 : 32'hffff_ffff);
@@ -236,7 +236,7 @@ diff -ruN a/tb/qm_tb.sv b/tb/qm_tb.sv
        drain("profile table");
      end
 +
-+    // Release 1.2: CONTROL bit 12 set and cleared on every slice while all
++    // Release 1.2: CONTROL bit 23 set and cleared on every slice while all
 +    // slices enqueue and dequeue
 +    refuse_all_in_traffic();
 +  endtask
@@ -263,7 +263,7 @@ diff -ruN a/tb/qm_tb.sv b/tb/qm_tb.sv
 +    reg_raise(1'b1, slice_address(s, REG_CONTROL), word);
 +    @(posedge clk_reg);
 +    reg_wait_ack(data, 4000, ok);
-+    model[s].refuse_all = word[12];
++    model[s].refuse_all = word[23];
 +    enqueue_held[s] = 1'b0;
 +    settle();
 +    reg_req = 1'b0;
@@ -300,15 +300,15 @@ diff -ruN a/tb/qm_tb.sv b/tb/qm_tb.sv
 +    wait_cycles(200);
 +    for (int round = 0; round < 2; round++) begin
 +      for (int s = round; s < SLICES; s += 2) begin
-+        set_refuse_all(s, (s < 4) ? 32'h0000_1000 : 32'hffff_ffff);
++        set_refuse_all(s, (s < 4) ? 32'h0080_0000 : 32'hffff_ffff);
 +      end
 +      wait_cycles(200);
 +      for (int s = round; s < SLICES; s += 2) begin
-+        check_reg(slice_address(s, REG_CONTROL), 32'h0000_1000, $sformatf("slice %0d CONTROL with refuse-all set", s));
++        check_reg(slice_address(s, REG_CONTROL), 32'h0080_0000, $sformatf("slice %0d CONTROL with refuse-all set", s));
 +        check_reg(slice_address(s ^ 1, REG_CONTROL), 32'h0, $sformatf("slice %0d CONTROL beside a refusing slice", s ^ 1));
 +      end
 +      for (int s = round; s < SLICES; s += 2) begin
-+        set_refuse_all(s, (s < 4) ? 32'h0000_0000 : 32'hffff_efff);
++        set_refuse_all(s, (s < 4) ? 32'h0000_0000 : 32'hff7f_ffff);
 +      end
 +      wait_cycles(200);
 +    end
@@ -341,8 +341,8 @@ diff -ruN a/tb/qm_tb.sv b/tb/qm_tb.sv
      check_reg(slice_address(7, REG_ACCEPTED + 12'h33), 32'h0, "ACCEPTED");
 +    check_reg(slice_address(4, REG_CONTROL), 32'h0, "CONTROL after reset");
 +    reg_write_word(slice_address(4, REG_CONTROL), 32'hffff_ffff);
-+    check_reg(slice_address(4, REG_CONTROL), 32'h0000_1000, "CONTROL reserved bits");
-+    reg_write_word(slice_address(4, REG_CONTROL), 32'hffff_efff);
++    check_reg(slice_address(4, REG_CONTROL), 32'h0080_0000, "CONTROL reserved bits");
++    reg_write_word(slice_address(4, REG_CONTROL), 32'hff7f_ffff);
 +    check_reg(slice_address(4, REG_CONTROL), 32'h0, "CONTROL written 0");
  
      // register port reset with a write in flight, then a read right after
@@ -355,9 +355,9 @@ diff -ruN a/tb/qm_tb.sv b/tb/qm_tb.sv
 +    // Release 1.2: a core reset clears CONTROL in every slice, whose copies
 +    // are then admitted again
 +    for (int s = 0; s < SLICES; s++) begin
-+      reg_write_word(slice_address(s, REG_CONTROL), 32'h0000_1000);
++      reg_write_word(slice_address(s, REG_CONTROL), 32'h0080_0000);
 +      model[s].refuse_all = 1'b1;
-+      check_reg(slice_address(s, REG_CONTROL), 32'h0000_1000, $sformatf("slice %0d CONTROL before a core reset", s));
++      check_reg(slice_address(s, REG_CONTROL), 32'h0080_0000, $sformatf("slice %0d CONTROL before a core reset", s));
 +    end
 +    core_reset_pulse(20, 1'b1);
 +    wait_walk("core reset with refuse-all set");

@@ -115,8 +115,8 @@ diff -ruN a/rtl/slice/qm_slice_registers.sv b/rtl/slice/qm_slice_registers.sv
  // and table writes are acknowledged two cycles after they take effect, so
 -// that the next admission already sees the new value.
 +// that the next admission already sees the new value. A STATUS write with
-+// bit 3 set clears GRANT_OVERFLOW, and CONTROL bit 12 refuses every copy;
-+// both take effect where a table write does.
++// bit 3 set clears GRANT_OVERFLOW, and CONTROL bit 23 refuses every copy;
++// both take effect in WRITE_SETTLE, before the acknowledge.
  module qm_slice_registers #(
    parameter int DESC_ENTRIES = 512,
    localparam int DESC_W = $clog2(DESC_ENTRIES)
@@ -149,8 +149,8 @@ diff -ruN a/rtl/slice/qm_slice_registers.sv b/rtl/slice/qm_slice_registers.sv
    assign proceed = state == ACCESS && !walk_running;
    assign threshold_write = proceed && write_access && threshold_access;
    assign profile_write = proceed && write_access && profile_access;
-+  assign control_write = proceed && write_access && reg_addr == 12'h003;
-+  assign overflow_clear = proceed && write_access && reg_addr == 12'h000 && reg_wdata[3];
++  assign control_write = state == WRITE_SETTLE && reg_addr == 12'h003;
++  assign overflow_clear = state == WRITE_SETTLE && reg_addr == 12'h000 && reg_wdata[3];
  
    // Access sequence
    always_ff @(posedge clk) begin
@@ -158,7 +158,7 @@ diff -ruN a/rtl/slice/qm_slice_registers.sv b/rtl/slice/qm_slice_registers.sv
          12'h000: read_data = {28'd0, grant_overflow, bist_fail, bist_done, init_done};
          12'h001: read_data = 32'(free_descs);
          12'h002: read_data = 32'(free_nodes);
-+        12'h003: read_data = {19'd0, refuse_all, 12'd0};
++        12'h003: read_data = {8'd0, refuse_all, 23'd0};
          12'h010: read_data = threshold_drops;
          12'h011: read_data = no_node_drops;
          12'h012: read_data = no_desc_drops;
@@ -171,7 +171,7 @@ diff -ruN a/rtl/slice/qm_slice_registers.sv b/rtl/slice/qm_slice_registers.sv
 +    if (!rst_n) begin
 +      refuse_all <= 1'b0;
 +    end else if (control_write) begin
-+      refuse_all <= reg_wdata[12];
++      refuse_all <= reg_wdata[23];
 +    end
 +  end
 +

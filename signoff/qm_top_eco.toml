@@ -1,5 +1,5 @@
 # Release 1.2's ECO of the top: the patched RTL and bench (eco/), the views and GDS of the
-# slice's ECO, and the top's layout of release 1.1 with its netlist unchanged
+# slice's ECO, and the top's layout of the base with its netlist unchanged
 include = "signoff/qm_top.limits.toml"
 design = "designs/qm_top_eco.json"
 patience = 4
@@ -13,12 +13,12 @@ synth = "build/top/synth/qm_top.v"
 def = "build/eco/top/final/qm_top.def"
 gds = "build/eco/top/final/qm_top.gds"
 
-# the routed top of release 1.1: its netlist, cells, pins, clock tree and wiring stay
+# the routed top of the base: its netlist, cells, pins, clock tree and wiring stay
 [frozen]
 start = "build/top/final/qm_top.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-reason = "release 1.2's change lies inside the slices, whose pins do not move; the top keeps release 1.1's netlist, placement, clock tree and wiring on every routing layer, and only takes the slice's ECO views and GDS"
+reason = "release 1.2's change lies inside the slices, whose pins do not move; the top keeps the base's netlist, placement, clock tree and wiring on every routing layer, and only takes the slice's ECO views and GDS"
 
 # modes: functional, memory BIST at clk_core, scan shift at 100 MHz
 [[mode]]
