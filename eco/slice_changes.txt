@@ -46,12 +46,16 @@ refuse_next        oai21  refuse_load  refuse_all_n  refuse_write_n
 refuse_all_n       flop   refuse_next
 
 # GRANT_OVERFLOW write-one-to-clear on a STATUS (0x000) write with bit 3 set
-# Address bits 1:0 reach the register from their ports through four gates alone, 25.5 ps of
-# hold at the fast corner against the 25 ps target, so a spare delay cell follows their NOR.
+# Address bits 1:0 are taken at their ports, each through a spare buffer, since a port meets
+# no logic but its own buffer. Without the buffers they reached the register through four
+# gates with 25.5 ps of hold at the fast corner, against the 25 ps target, so a spare delay
+# cell follows their NOR as well.
 # The register's next state becomes rst_n & (overflow | grant_overflow) & !(clear & !overflow),
 # with _39902_/Y giving the first part: a clear takes the held bit away, and an overflow in the
 # same cycle still sets it.
-address_one_zero   nor2   reg_addr[1]  reg_addr[0]
+address_bit1       buf    reg_addr[1]
+address_bit0       buf    reg_addr[0]
+address_one_zero   nor2   address_bit1  address_bit0
 address_one_zero_held hold address_one_zero
 status_n           nand2  address_zero  address_one_zero_held
 data_three_n       inv    reg_wdata[3]
