@@ -264,7 +264,7 @@ Each reset is synchronized in its own domain and then used synchronously. No por
 
 The walk waits while ``bist_mode`` is high, with ``enq_ready`` and the credits held, because the collars would otherwise discard its writes (review R8). Register accesses are held only during the reset and while the walk actually runs. BIST can therefore be started and read with ``bist_mode`` high from power-up (review S2).
 
-Release 1.2 adds two slice register functions, which release 1.1 and its layout lack (Moguer-QM interface, section Register port, Slice registers). A STATUS write with bit 3 set clears GRANT_OVERFLOW, and CONTROL bit 12 refuses every copy as a threshold refusal does. Both are decoded where a table write is, two cycles before the slice acknowledges. The clear is a one-cycle pulse into the dequeue pipeline's overflow flop, where an overflow in the same cycle wins. The refuse bit is a flop that is ORed into the admission borrow register beside the headroom, so the one-cycle admission loop is unchanged. A core reset clears both. The layout takes the change as a metal-only ECO on spare cells, and the RTL and bench of release 1.1 stay frozen, with the change kept as patches beside them.
+Release 1.2 adds two slice register functions, which release 1.1 and its layout lack (Moguer-QM interface, section Register port, Slice registers). A STATUS write with bit 3 set clears GRANT_OVERFLOW, and CONTROL bit 23 refuses every copy as a threshold refusal does. Both are decoded in the access sequence's WRITE_SETTLE state, a cycle after a table write takes effect and a cycle before the slice acknowledges. The refuse-all bit is bit 23 because the read data bits above the threshold table's 21 had the most setup slack in the base layout (155 to 176 ps, against 86 to 121 ps for bits 0 to 20), and bit 23 the most, which the ECO's read-back gates spend. The clear is a one-cycle pulse into the dequeue pipeline's overflow flop, where an overflow in the same cycle wins. The refuse bit is a flop that is ORed into the admission borrow register beside the headroom, so the one-cycle admission loop is unchanged. A core reset clears both. The layout takes the change as a metal-only ECO on spare cells, and the RTL and bench of release 1.1 stay frozen, with the change kept as patches beside them.
 
 BIST
 ----
@@ -362,6 +362,33 @@ Layout repairs hold at FF against its estimate of the wires, and sign-off reads 
 The links' target is their largest loss near the target plus what flat timing costs inside a block. A repair leaves a link at its target or about one hold buffer above it, so a link counts as near when its estimated slack is under 30 ps. On the routed slice of release 1.1 (runs/26) the near links lose at most 5.5 ps, and 99% of all 4,832 links lose under 4.1 ps. The few that lose more, up to 12.6 ps, have long wires and start from 30 ps or more. Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and we take 6 ps. That gives 11.5 ps, which rounds up to 12 ps, and we keep 14 ps because an earlier layout's near links lost up to 7.0 ps. The data inputs keep 25 ps because the pipe inputs set the hold window of flat timing (runs/20), and their own loss near the target reaches 8.7 ps.
 
 ``make hold-loss-slice`` reads the hold slack of every scan and data input twice, on the repair's estimate and on the sign-off extraction. It fails if the links' target is under their near loss plus 6 ps, or if any scan input ends under 6 ps once extracted. On the layout built with a 13 ps target it failed, because a near link had lost 7.0 ps (runs/25).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base layers of both levels carry spare cells, so that a late functional change can be made in metal alone. They stand in islands, each a tie cell that holds every spare input low and one cell of each kind that a small change needs:
+
+==============  =====================  ==========  =====================================================
+kind            cell                   area (um2)  use
+==============  =====================  ==========  =====================================================
+inverter        INVx1_ASAP7_75t_R      0.044       polarity
+buffer          BUFx2_ASAP7_75t_R      0.073       a long wire or a second load
+NAND2           NAND2x1_ASAP7_75t_R    0.087       any function, with NOR2 and inverters
+NOR2            NOR2x1_ASAP7_75t_R     0.087       any function, with NAND2 and inverters
+AOI21           AOI21x1_ASAP7_75t_R    0.117       AND-OR in one level, half of a 2:1 mux
+OAI21           OAI21x1_ASAP7_75t_R    0.117       OR-AND in one level, half of a 2:1 mux
+XOR2            XOR2x2_ASAP7_75t_R     0.160       compare and parity
+hold delay      HB1xp67_ASAP7_75t_R    0.058       hold on a new short path
+scan flop       SDFHx1_ASAP7_75t_R     0.365       a new register bit
+tie             TIELOx1_ASAP7_75t_R    0.044       holds the island's inputs
+island                                 1.152       11 cells
+==============  =====================  ==========  =====================================================
+
+The gates take the drive of the netlist's common cells. A metal-only change cannot add a cell, so the hold delay cell is what gives a new short path its hold. The gates and the tie cell are dont_touch. The flop is not, because a dont_touch flop stops the clock tree builder: it is clocked by ``clk_core`` from placement on, so that the tree takes it as a sink, its D is tied low and its SE takes ``scan_en``, and it is stitched into a chain like every other scan flop. The scan checks, the flush and the pin map therefore hold with the spares in place, and a change that uses a spare flop keeps it on its chain and changes only its D and QN nets.
+
+The count follows from area. One island is 1.152 um2, and about 1.25% of the slice's 3,884 um2 of logic cells is 48 um2, so the slice carries 40 islands (46.1 um2, 1.18%). They stand on a grid of 4 columns and 10 rows over the logic region, from the core's west edge to the pin keep-out of the inner SRAM column (58.3 um by 146.3 um). The pitch is 14.6 um in both directions, so every logic cell of the slice lies within 7.3 um in x and 7.3 um in y of an island that has each kind. The spine carries 8 islands (9.2 um2, 1.33% of the top's 695 um2 of logic cells) down its middle, one in each eighth of the die's height, 78.3 um apart, which puts every spine cell within 39 um along the spine and 18 um across it of one. The block then holds 3,280 spare cells (378 um2, 1.19% of its logic cell area), and 214,420 logic cells in all (runs/27). At 2%, about 80 islands a slice, the block would hold some 6,400 spare cells, and the 220,000-cell target of release 1.2 would not be met (review E5).
+
+The islands are placed after global placement and legalized with the other cells. The area report counts the spares as their own class, checks that each kind stands in every island as placed (no repair removed or resized one), and gives the slice's utilization with and without them (52.9% and 52.6%).
 
 Port budgets
 ~~~~~~~~~~~~
