@@ -11,6 +11,12 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_SLICE_RUN ?= $(FLAT_SLICE_SIGNOFF)
 HANDOFF_TOP_RUN   ?= $(FLAT_TOP_SIGNOFF)
 
+# the routed levels handed off: those of the base unless the caller names others (the ECO's)
+HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
+HANDOFF_SLICE_FINAL ?= $(SLICE_FINAL)
+HANDOFF_TOP_FINAL   ?= $(TOP_FINAL)
+HANDOFF_TOP_VIEWS   ?= $(TOP_VIEWS)
+
 # The integration notes go with the views, with the specification and the interface that
 # they refer to, and the pictures that those show.
 HANDOFF_DOCS   = doc/integration.rst doc/interface.rst doc/spec.rst
@@ -18,8 +24,9 @@ HANDOFF_IMAGES = $(addprefix doc/,$(shell sed -n 's/^\.\. image:: *//p' $(HANDOF
 
 .PHONY: handoff handoff-steps handoff-files handoff-sdc handoff-manifest
 
-handoff: views-slice gds-top views-top
-	$(MAKE) handoff-steps
+# The hand-off is of the released design, the ECO's (RELEASE_LEVELS in the Makefile).
+handoff: $(ECO_SLICE_VIEWS)/qm_slice.lef $(ECO_TOP_FINAL)/qm_top.gds $(ECO_TOP_VIEWS)/qm_top.lef
+	$(MAKE) $(RELEASE_LEVELS) handoff-steps
 
 # Each check of the hand-off is also run once on damaged inputs that it must refuse.
 handoff-steps:
@@ -39,9 +46,11 @@ handoff-files:
 	  grep -q '"verdict": "PASS"' $$run/report.json || { echo "handoff: $$run did not end SIGNOFF PASS"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF)/slice $(HANDOFF)/top
-	cp $(SLICE_VIEWS)/qm_slice.lef $(SLICE_VIEWS)/qm_slice_*.lib $(SLICE_FINAL)/qm_slice.v $(SLICE_FINAL)/qm_slice.gds \
+	cp $(HANDOFF_SLICE_VIEWS)/qm_slice.lef $(HANDOFF_SLICE_VIEWS)/qm_slice_*.lib $(HANDOFF_SLICE_FINAL)/qm_slice.v \
+	  $(HANDOFF_SLICE_FINAL)/qm_slice.gds \
 	  $(HANDOFF)/slice
-	cp $(TOP_FINAL)/qm_top.gds $(TOP_FINAL)/qm_top.def $(TOP_FINAL)/qm_top.v $(TOP_VIEWS)/qm_top.lef $(TOP_VIEWS)/qm_top_*.lib \
+	cp $(HANDOFF_TOP_FINAL)/qm_top.gds $(HANDOFF_TOP_FINAL)/qm_top.def $(HANDOFF_TOP_FINAL)/qm_top.v \
+	  $(HANDOFF_TOP_VIEWS)/qm_top.lef $(HANDOFF_TOP_VIEWS)/qm_top_*.lib \
 	  $(HANDOFF)/top
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_SLICE_RUN)/parasitics/$$corner.spef $(HANDOFF)/slice/qm_slice_$$corner.spef; \
@@ -58,8 +67,8 @@ handoff-files:
 # level as signed off, and the written one on the hand-off copies of netlist, parasitics and
 # slice model. Both must give the same worst setup and hold slack, over all paths and over the
 # paths from the inputs and to the outputs.
-handoff_libs    = $(call flat_libs,SS) $(if $(filter qm_top,$(1)),$(SLICE_VIEWS)/qm_slice_SS.lib)
-handoff_netlist = $(if $(filter qm_top,$(1)),$(TOP_FINAL)/qm_top.v,$(SLICE_FINAL)/qm_slice.v)
+handoff_libs    = $(call flat_libs,SS) $(if $(filter qm_top,$(1)),$(HANDOFF_SLICE_VIEWS)/qm_slice_SS.lib)
+handoff_netlist = $(if $(filter qm_top,$(1)),$(HANDOFF_TOP_FINAL)/qm_top.v,$(HANDOFF_SLICE_FINAL)/qm_slice.v)
 handoff_run     = $(if $(filter qm_top,$(1)),$(HANDOFF_TOP_RUN),$(HANDOFF_SLICE_RUN))
 handoff_folder  = $(if $(filter qm_top,$(1)),top,slice)
 

@@ -175,3 +175,58 @@ early-top:
 
 signoff-top: $(TOP_FINAL)/qm_top.def $(TOP_FINAL)/qm_top.gds
 	signoff run signoff/qm_top.toml -j $(or $(SIGNOFF_JOBS),8) $(SIGNOFF_FLAGS) --out build/signoff/qm_top_full
+
+# ---------------------------------------------------------------- ECO
+
+# The top of an ECO'd slice keeps the base top's layout, netlist and wiring, with the ECO'd
+# slice's views and GDS, in a layout variant of its own whose final report and GDS are the
+# flow's.
+ECO_TOP_BUILD = build/eco/top
+ECO_TOP_FINAL = $(ECO_TOP_BUILD)/final
+ECO_TOP_RESULTS = $(abspath $(TOP_BUILD)/flow/results/asap7/qm_top/eco)
+ECO_TOP_LOGS = $(abspath $(TOP_BUILD)/flow/logs/asap7/qm_top/eco)
+ECO_SLICE_VIEWS ?= build/eco/slice/views
+ECO_SLICE_GDS ?= build/eco/slice/final/qm_slice.gds
+ECO_TOP_FLOW = $(TOP_FLOW) SLICE_VIEWS=$(ECO_SLICE_VIEWS) SLICE_GDS=$(ECO_SLICE_GDS) FLOW_VARIANT=eco
+
+$(ECO_TOP_RESULTS)/6_1_fill.odb: $(TOP_FINAL)/qm_top.def $(ECO_SLICE_VIEWS)/qm_slice.lef flow/top/eco.tcl
+	rm -rf $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)
+	$(ECO_TOP_FLOW) RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=eco \
+	  ECO_TOP_START=$(abspath $(TOP_FINAL)/qm_top.def) ECO_RESULTS=$(ECO_TOP_RESULTS) run > /dev/null 2>&1 \
+	  || { grep -E '^Error|error' $(ECO_TOP_LOGS)/eco.log | tail -5; exit 1; }
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)
+
+$(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_RESULTS)/6_1_fill.odb
+	$(ECO_TOP_FLOW) do-6_final.sdc do-6_report
+	@grep -E 'Routed timing' $(ECO_TOP_LOGS)/6_report.log
+
+$(ECO_TOP_FINAL)/qm_top.def: $(ECO_TOP_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(ECO_TOP_RESULTS)/6_final.def $@
+	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_FINAL)/qm_top.v
+	cp $(ECO_TOP_RESULTS)/6_final.spef $(ECO_TOP_FINAL)/qm_top.spef
+
+$(ECO_TOP_FINAL)/qm_top.gds: $(ECO_TOP_FINAL)/qm_top.def $(ECO_SLICE_GDS)
+	$(ECO_TOP_FLOW) do-gds > $(ECO_TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(ECO_TOP_LOGS)/6_gds.log; exit 1; }
+	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+
+ECO_TOP_VIEWS = $(ECO_TOP_BUILD)/views
+
+$(ECO_TOP_VIEWS)/qm_top.lef: $(ECO_TOP_RESULTS)/6_final.odb flow/top/views.tcl $(wildcard constraints/top/*.sdc)
+	rm -rf $(ECO_TOP_VIEWS) && mkdir -p $(ECO_TOP_VIEWS)/sdc
+	for file in constraints/top/*.sdc; do \
+	  sed -e '/set_driving_cell/d' -e 's|constraints/top/|$(abspath $(ECO_TOP_VIEWS))/sdc/|' $$file \
+	    > $(ECO_TOP_VIEWS)/sdc/$$(basename $$file); \
+	done
+	for corner in SS TT FF; do \
+	  $(ECO_TOP_FLOW) RUN_SCRIPT=$(abspath flow/top/views.tcl) RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(abspath $(ECO_TOP_VIEWS))/sdc/func.sdc VIEW_DIR=$(abspath $(ECO_TOP_VIEWS)) run > /dev/null 2>&1 \
+	    || { tail -20 $(ECO_TOP_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: eco-top signoff-top-eco
+eco-top: $(ECO_TOP_FINAL)/qm_top.def $(ECO_TOP_FINAL)/qm_top.gds
+
+signoff-top-eco: $(ECO_TOP_FINAL)/qm_top.def $(ECO_TOP_FINAL)/qm_top.gds
+	signoff run signoff/qm_top_eco.toml -j $(or $(SIGNOFF_JOBS),8) $(SIGNOFF_FLAGS) --out build/signoff/qm_top_eco_full
