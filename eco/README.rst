@@ -51,20 +51,20 @@ the changed nets alone on M2 to M4 with every other net held; ``flow/slice/eco_m
 puts their wiring back into the edited database. No cell is added, removed, moved or resized.
 The top's ECO step (``flow/top/eco.tcl``) reads the base top around the ECO'd slice's views.
 
-==================== =========================================================================
-target               does
-==================== =========================================================================
-``eco-src``          the patched copy under ``build/eco/src``
-``eco-rtl-top``      lock, design, bench, mutants and coverage of ``signoff/qm_top_eco.toml``
-``eco-rtl-slice``    lock, design and bench of ``signoff/qm_slice_eco.toml``
-``eco-synth-slice``  the patched slice synthesized with the base's settings, to
-                     ``build/eco/slice/synth/qm_slice.v``
-``eco-slice``        the ECO'd slice, to ``build/eco/slice/final``
-``eco-top``          the ECO'd top, to ``build/eco/top/final``
-``signoff-slice-eco`` the whole run of ``signoff/qm_slice_eco.toml``, and ``signoff-top-eco``
-                     that of ``signoff/qm_top_eco.toml``
-``eco-xor``          the masks of the ECO, base and ECO GDS compared layer by layer
-==================== =========================================================================
+===================== ========================================================================
+target                does
+===================== ========================================================================
+``eco-src``           the patched copy under ``build/eco/src``
+``eco-rtl-top``       lock, design, bench, mutants and coverage of ``signoff/qm_top_eco.toml``
+``eco-rtl-slice``     lock, design and bench of ``signoff/qm_slice_eco.toml``
+``eco-synth-slice``   the patched slice synthesized with the base's settings, to
+                      ``build/eco/slice/synth/qm_slice.v``
+``eco-slice``         the ECO'd slice, to ``build/eco/slice/final``
+``eco-top``           the ECO'd top, to ``build/eco/top/final``
+``signoff-slice-eco`` the whole run of ``signoff/qm_slice_eco.toml``
+``signoff-top-eco``   the whole run of ``signoff/qm_top_eco.toml``
+``eco-xor``           the masks of the ECO, base and ECO GDS compared layer by layer
+===================== ========================================================================
 
 The copy under ``build/eco/src`` is made again only when a patch or a file of ``rtl/`` or
 ``tb/`` has changed, and a patch that does not apply exactly stops the build.
