@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read, and P1 to P7 from the work on the cells that the layout adds (release 1.1). No requirement was eased.
+Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read, P1 to P7 from the work on the cells that the layout adds (release 1.1), E1 to E5 from a reading of release 1.2's plan (spare cells and a metal-only ECO) against the requirements and the release 1.1 records, and E6 to E11 from the work on release 1.2. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -147,4 +147,58 @@ Each row is a fault that a review found by working a concrete case through the d
      - The count of DRC windows checked over several draws was made by hand from the draws' notes. The sign-off reports give each draw's window count but not which windows it drew, so windows drawn twice could not be told apart.
      - ``scripts/drc_windows.py`` finds the 10 um tile of each drawn window from the window's own GDS cut, refuses a cut that fits no tile or several, and counts the distinct tiles over all draws.
      - the draws of runs/25
-
+   * - E1
+     - serious
+     - Spare flops left off every chain would fail the floorplan check's rule that every scan flop is on a chain, and the chain counts of the scan flush and the pin map.
+     - Spare flops are stitched into the chains in the base, clocked by ``clk_core`` and free of dont_touch. The slice's chains have 610 flops each.
+     - CI's floorplan check, scan flush of the base and of the ECO (runs/27)
+   * - E2
+     - serious
+     - A top ``[frozen]`` table whose start is the top's final DEF itself cannot run, so the top's ECO run fails.
+     - The top's ECO step writes its own final database and DEF from the base top's, and the base's DEF is the start.
+     - frozen check of the top's ECO run (runs/27)
+   * - E3
+     - minor
+     - An overflow and a clear in one cycle cannot be seen at the ports, since a register write is in flight from its request to its acknowledge.
+     - The interface allows either outcome for an overflow while the write is in flight, and the patched RTL asserts that an overflow in the cycle of a clear leaves the bit set.
+     - the patched bench's grants run (overflows before, during and after a clearing write) and the assertion ``a_overflow_kept``
+   * - E4
+     - serious
+     - CI without the ECO's mutants and coverage would let an untested change land.
+     - CI runs lock, design, bench, mutants and coverage of the top's ECO configuration and lock, design and bench of the slice's.
+     - ``make ci`` (``eco-rtl-top``, ``eco-rtl-slice``)
+   * - E5
+     - serious
+     - Spares at 2% of the logic cell area, about 80 islands a slice and 6,400 cells in the block, would break the 220,000-cell target.
+     - 40 islands a slice and 8 in the spine, 1.19% of the block's logic cell area (3,280 cells).
+     - area report of both base levels (214,420 logic cells, runs/27)
+   * - E6
+     - serious
+     - The first change list tapped nets that had wires on M5 and M6. Routed again below M5, they lost those wires, and 8 nets changed on the frozen layers.
+     - The change list names only nets wired on M1 to M4 (another net of the same function where there is one), and the ECO script refuses a changed net with wires on a frozen layer.
+     - the ECO script's check, and the slice ECO run's frozen check (runs/27)
+   * - E7
+     - minor
+     - The router moved a jog of a neighbouring net to make way for the changed nets, so 55 nets were rerouted where the change needed 54. Holding the other nets by dont_touch did not stop it.
+     - The changed nets are routed while every other net is held as special wiring of the same shapes, which the router never moves, and their wiring is merged back into the edited database.
+     - nets rerouted in the slice ECO run's frozen check (runs/27)
+   * - E8
+     - minor
+     - The change list took address bits 1:0 straight from their ports, and the sign-off's port buffer check refused two ports that met logic.
+     - Each is taken through a spare buffer.
+     - electrical check of the slice ECO run (runs/27)
+   * - E9
+     - serious
+     - With the refuse-all bit in bit 12, its read-back gates left reg_rdata[12] 0.9 ps of setup at the flow's estimate. Bits 21 to 30 had 155 to 176 ps, against 86 to 121 ps for bits 0 to 20.
+     - The bit is bit 23, and both writes are taken in WRITE_SETTLE, which the ECO decodes from the state register alone. The RTL patch, the bench and the interface follow.
+     - slack check of the slice ECO run, equivalence of the ECO'd layout with the patched RTL's synthesis (runs/27)
+   * - E10
+     - serious
+     - The collar check passed a collar cell whose BIST input took the functional write enable. The BIST fault runs catch that copy in the slice, but at the top only in four of the eight slices, since the damaged enable follows ``deq_turn``.
+     - The collar check also asks that each SRAM input follow the BIST engine's registers alone with ``bist_mode`` held, and ``make collar-check-damaged`` passes only when both damaged collar copies are refused.
+     - ``make netlist-checks`` (runs/27)
+   * - E11
+     - minor
+     - The first ECO wiring missed setup by 80 ps: a decode of seven x1 gates on spares 15 to 30 um apart, behind the address ports' 500 ps budget.
+     - The decode is shallower (five levels from the address decode), and the gates of the paths with the least slack come first in the change list, so they take the nearest spares.
+     - slack check of the slice ECO run (runs/27)
