@@ -149,6 +149,13 @@ eco-xor-damaged: $(SLICE_FINAL)/qm_slice.gds
 	  cat $(ECO_REPORTS)/xor_moved.txt; echo "NOT CAUGHT: the comparison passed a slice with a cell moved"; exit 1; \
 	fi; tail -1 $(ECO_REPORTS)/xor_moved.txt; echo "caught: a slice with a cell moved"
 
+# The spare islands of the ECO'd slice, wired ones in red (doc/images/slice_spares.png is a copy)
+.PHONY: picture-spares
+picture-spares: $(ECO_SLICE_FINAL)/qm_slice.def
+	@mkdir -p $(ECO_REPORTS)
+	SLICE_DEF=$< LEFS="$(filter-out %/qm_slice.lef,$(TOP_OVERVIEW_LEFS))" IMAGE=$(ECO_REPORTS)/slice_spares.png \
+	  $(KLAYOUT_PYTHON) flow/slice/spare_picture.py
+
 # The released design is the ECO's: the project's netlist checks, flat timing, clock report and
 # hand-off read its levels.
 RELEASE_LEVELS = NETLIST_BUILD=$(BUILD)/eco/netlist NETLIST_DEF=$(ECO_SLICE_FINAL)/qm_slice.def \
