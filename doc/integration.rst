@@ -202,3 +202,14 @@ The figures below come from the routed layouts and their sign-off runs in the re
      - 555 ps at SS, 406 ps at TT, 322 ps at FF
 
 The SRAM views are typical only, so every figure that rests on them (their timing at SS and FF, and their power) is an estimate.
+
+Engineering change of release 1.2
+---------------------------------
+
+Release 1.2 makes one functional change to the slice as a metal-only ECO. GRANT_OVERFLOW becomes write-one-to-clear, and CONTROL (slice address 0x003) gains REFUSE_ALL in bit 23 (Moguer-QM interface, section Register port, Slice registers). The base layers of both levels, and the cells in them, are the base layout's, which carries spare cells for such a change (Moguer-QM specification, section Spare cells): 40 islands in each slice and 8 in the spine.
+
+The change uses 36 of the slice's 400 spare cells, in 13 of its 40 islands: 11 NAND2, 11 NOR2, 7 inverters, 3 OAI21, 2 buffers, one hold delay cell and one scan flop, which holds REFUSE_ALL. ``eco/slice_changes.txt`` lists them gate by gate, and ``build/eco/slice/reports/eco.txt`` names the spare that each gate took. No cell was added, removed, moved or resized at either level. In the slice, 68 nets changed their pins: 51 were routed anew and 17 kept their wiring with a branch added, all on M2 to M4. Every other wire of the slice and every wire of the top is as in the base. The spare flop stays in its place on scan chain 5, so the chains and the pin map are those of the base.
+
+The masks that change are those of the slice's M2, V1, M3, V2, M4 and V3, in every copy of the slice. No base layer changes at either level, nor the slice's M5 and M6, nor any of the top's own shapes. ``make eco-xor`` compares each level's GDS with the base's layer by layer and lists them.
+
+The change is rebuilt from the repository by ``make signoff``: the base of both levels is built from the frozen RTL and scripts, then ``flow/slice/eco.tcl`` wires the change list on a copy of the base's routed slice, ``flow/top/eco.tcl`` reads the base top around the ECO'd slice's views, and both ECO'd levels are signed off (``signoff/qm_slice_eco.toml``, ``signoff/qm_top_eco.toml``) against the base by their ``[frozen]`` tables. The patches in ``eco/`` carry the RTL and bench change, and the hand-off's views are those of the ECO'd design.
