@@ -4,22 +4,37 @@
 lassign $argv build modes corners sessions unannotated_list slices
 
 # The drivers that may lack parasitics, by name, each slice entry once for every slice copy.
+# An entry with a * names a group of open outputs (the spare gates') by pattern: a match may
+# lack parasitics only with no load, and need not lack them.
 set allowed {}
+set open_patterns {}
 set channel [open $unannotated_list]
 foreach line [split [read $channel] \n] {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} continue
   lassign $line level pin
   switch -- $level {
-    slice { foreach slice $slices { lappend allowed $slice/$pin } }
-    top { lappend allowed $pin }
+    slice { set names [lmap slice $slices { string cat $slice/ $pin }] }
+    top { set names [list $pin] }
     default {
       puts "flat timing: $unannotated_list: unknown level in '$line'"
       exit 1
     }
   }
+  if {[string first * $pin] >= 0} {
+    lappend open_patterns {*}$names
+  } else {
+    lappend allowed {*}$names
+  }
 }
 close $channel
+proc open_output {name} {
+  foreach pattern $::open_patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+set open_outputs 0
 set allowed [lsort $allowed]
 if {![llength $allowed] || [llength $allowed] != [llength [lsort -unique $allowed]]} {
   puts "flat timing: $unannotated_list lists no driver, or one twice"
@@ -34,6 +49,14 @@ proc parasitic_faults {file count partial} {
   foreach row [read_table $file] {
     if {![llength $row]} continue
     lassign $row name loads
+    if {$name ni $::allowed && [open_output $name]} {
+      if {$loads != 0} {
+        lappend faults "$name is an open spare output by its pattern, but its net has $loads"
+      }
+      incr ::open_outputs
+      incr count -1
+      continue
+    }
     lappend found $name
     if {$name ni $::allowed} {
       lappend faults "$name lacks parasitics and is not listed"
@@ -166,7 +189,7 @@ if {[llength $lockup_rows]} {
   puts $channel "\nScan lockup latches in shift: the worst path into each (ending at D) and out of it (through Q).\n"
   table $channel {session latch path check slack from to} $lockup_rows
 }
-puts $channel "\nPaths: $build/MODE_CORNER/setup.rpt and hold.rpt. Drivers without parasitics: only the [llength $allowed]\nnamed in $unannotated_list, each with a net that has no load."
+puts $channel "\nPaths: $build/MODE_CORNER/setup.rpt and hold.rpt. Drivers without parasitics: only the [llength $allowed]\nnamed in $unannotated_list, each with a net that has no load, and $open_outputs open spare outputs over\nall sessions, by the list's patterns, each with no load."
 foreach finding $parasitic_findings { puts $channel "Parasitics: $finding" }
 if {[llength $missing]} { puts $channel "\nMissing: [join $missing {, }]" }
 close $channel
