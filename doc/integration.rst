@@ -1,7 +1,7 @@
 Moguer-QM integration
 =====================
 
-The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. The figures here come from the release run of release 1.1, which built both levels from a clean checkout and signed them off.
+The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. Release 1.2 is the design handed off: the base layout with spare cells and the slice's metal-only engineering change on them (below). The figures here come from the work build of release 1.2 (runs/27), which built the base and the ECO of both levels and signed off all four.
 
 Views
 -----
@@ -110,7 +110,7 @@ The period is 1,204.7 ps in func and bist and 10,000 ps in shift. The enqueue an
 Timing across both levels
 -------------------------
 
-``make flat-timing`` times the top with all eight slice netlists and the parasitics of both levels in one session per mode and corner. Worst slack in ps, from the release run:
+``make flat-timing`` times the top with all eight slice netlists and the parasitics of both levels in one session per mode and corner. Worst slack in ps, on the ECO'd design:
 
 .. list-table::
    :header-rows: 1
@@ -119,16 +119,16 @@ Timing across both levels
      - setup at SS
      - hold at FF
    * - func
-     - +32.6
-     - +8.5
+     - +30.8
+     - +11.0
    * - bist
-     - +42.0
-     - +8.5
+     - +46.6
+     - +11.0
    * - shift
-     - +2,460.4
-     - +8.5
+     - +2,474.8
+     - +11.0
 
-The worst setup path enters at ``s7_enq_data`` and ends at a slice's enqueue register. The worst hold paths run from an enqueue port into a slice and from a grant port into the spine. ``make clock-report`` gives the insertion of ``clk_core`` at SS as 430.2 to 461.6 ps over every flop and SRAM clock pin of both levels, with 31.4 ps of skew and 493.6 ps as the latest late arrival. Every path through an SRAM uses its typical view with a 10% derate, so its slack at SS and FF is an estimate.
+The worst setup path enters at ``s5_enq_data`` and ends at a slice's enqueue ready register. The worst hold path lies inside a slice, from the grant queue into the admission tables' profile table, and the worst from a port runs from an enqueue port into a slice (+15.6 ps). ``make clock-report`` gives the insertion of ``clk_core`` at SS as 411.0 to 437.1 ps over every flop and SRAM clock pin of both levels, with 26.1 ps of skew and 468.3 ps as the latest late arrival. Every path through an SRAM uses its typical view with a 10% derate, so its slack at SS and FF is an estimate.
 
 BIST
 ----
@@ -145,7 +145,7 @@ Test
 
 The test pins, the chains and the BIST registers are listed in the pin map, ``qm_top_pin_map.rst`` in the top's hand-off folder. It is written by ``make pin-map`` from the routed top's DEF and netlist, and gives every test pin's direction, edge, layer and position, every chain's pins, length, clocks and lockup latches, the constant pins and clocks of each test mode, and the BIST run length. It refuses to be written when the DEF, the netlist and the chain tracer disagree.
 
-``scan_mode`` is held high for the whole scan test. It keeps the clock gates open and passes the reset pins straight to the logic, so both resets must be held high (inactive) while shifting. ``bist_mode`` stays low. Both clocks run at 100 MHz from one source, their rising edges within 2 ns of each other at the pins. With ``scan_en`` high, each clock edge moves every chain by one flop. The slice chains have 605 flops and the top chains 137, so 605 shift cycles fill or empty all 68 chains at once. Every chain inverts between ``scan_in`` and ``scan_out``, since the scan flops have an inverting output. Chain 64 passes from ``clk_core`` to ``clk_reg`` and back through two lockup latches. The block has been simulated in shift only: no capture cycle and no ATPG pattern set was run.
+``scan_mode`` is held high for the whole scan test. It keeps the clock gates open and passes the reset pins straight to the logic, so both resets must be held high (inactive) while shifting. ``bist_mode`` stays low. Both clocks run at 100 MHz from one source, their rising edges within 2 ns of each other at the pins. With ``scan_en`` high, each clock edge moves every chain by one flop. The slice chains have 610 flops and the top chains 139, spare flops included, so 610 shift cycles fill or empty all 68 chains at once. Every chain inverts between ``scan_in`` and ``scan_out``, since the scan flops have an inverting output. Chain 64 passes from ``clk_core`` to ``clk_reg`` and back through two lockup latches. The block has been simulated in shift only: no capture cycle and no ATPG pattern set was run.
 
 .. list-table::
    :header-rows: 1
@@ -171,21 +171,21 @@ The block's grid is an M8 and M9 mesh that drops through M7 to the M6 straps of 
      - slice
      - top
    * - power on the workload, TT (estimate)
-     - 62.56 mW, 55.46 mW of it in the ten SRAMs
-     - 503.7 mW, 500.8 mW of it in the eight slices
+     - 62.64 mW, 55.46 mW of it in the ten SRAMs
+     - 504.5 mW, 501.6 mW of it in the eight slices
    * - static drop, VDD (estimate)
-     - 0.60% of the 1% share
+     - 0.51% of the 1% share
      - 1.77% of the 2% share
    * - static drop, VSS (estimate)
-     - 0.56% of the 1% share
+     - 0.57% of the 1% share
      - 1.86% of the 2% share
 
-The power comes from the sign-off runs of the release run, on the activity of the testbench's workload run. The SRAMs have no power view of their own beyond the typical one, and each is given 2.5 mW on top of it, so both the power and the drop that follows from it are estimates. The top's run counts each slice copy at 62.6 mW, its own figure rounded up. The worst drops add to 2.42% on VSS.
+The power comes from the ECO's sign-off runs, on the activity of the testbench's workload run. The SRAMs have no power view of their own beyond the typical one, and each is given 2.5 mW on top of it, so both the power and the drop that follows from it are estimates. The top's run counts each slice copy at 62.7 mW, its own figure rounded up. The worst drops add to 2.43% on VSS.
 
 Measured figures
 ----------------
 
-The figures below come from the routed layouts and their sign-off runs in the release run.
+The figures below come from the routed layouts of release 1.2 and their sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -195,11 +195,11 @@ The figures below come from the routed layouts and their sign-off runs in the re
    * - die
      - 258.5 um by 628.8 um, slices 108.0 um by 148.5 um
    * - logic cells as routed
-     - 25,936 per slice, 6,109 in the top, 213,597 in all
+     - 26,023 per slice and 6,236 in the top, spare cells included (400 and 80), 214,420 in all
    * - scan chains
-     - 64 slice chains of 605 flops, 4 top chains of 137 flops
+     - 64 slice chains of 610 flops, 4 top chains of 139 flops
    * - ``deq0_valid`` clock to output, first entry of the Liberty table
-     - 555 ps at SS, 406 ps at TT, 322 ps at FF
+     - 546 ps at SS, 398 ps at TT, 314 ps at FF
 
 The SRAM views are typical only, so every figure that rests on them (their timing at SS and FF, and their power) is an estimate.
 

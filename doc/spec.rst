@@ -322,14 +322,14 @@ The logic of about 22,000 cells was estimated at 2,900 um2, which at 53% utiliza
 Cells, power and voltage thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements estimated the slice at about 22,000 cells and the block at about 191,000 as placed. The table gives the logic cells (tap, filler and decap cells aside) of the synthesized netlists and of the routed layouts (runs/25), counted by the area report (``make area-report``). The slice's planned size is corrected from the estimate to its routed count of about 25,900 cells, as the spine's was, and no logic is added or taken away to meet an estimate.
+The requirements estimated the slice at about 22,000 cells and the block at about 191,000 as placed. The table gives the logic cells (tap, filler and decap cells aside) of the synthesized netlists and of the routed base layouts of release 1.2 (runs/27), counted by the area report (``make area-report``). The ECO of release 1.2 adds and removes no cell. The slice's planned size is corrected from the estimate to its routed count of about 26,000 cells, 400 of them spare cells, as the spine's was, and no logic is added or taken away to meet an estimate.
 
 =====================  ====================  ==============  =============
 part                   requirements (cells)  synthesized     routed
 =====================  ====================  ==============  =============
-slice, each of eight   22,000                24,146          25,936
-spine                  15,000                1,860           6,109
-block                  191,000               195,028         213,597
+slice, each of eight   22,000                24,146          26,023
+spine                  15,000                1,850           6,236
+block                  191,000               195,018         214,420
 =====================  ====================  ==============  =============
 
 The synthesized block is 2% over the requirements' estimate, and the layout steps add the rest of the 12%. The area report names each cell by the step that added it (the flow names the cells it adds by their purpose), and a cell that kept its synthesized name counts as synthesized even where it was resized:
@@ -337,22 +337,23 @@ The synthesized block is 2% over the requirements' estimate, and the layout step
 =====================================  =======  =======  ========
 cells                                  slice    top      block
 =====================================  =======  =======  ========
-synthesized netlist                    24,146   1,860    195,028
-removed or merged in the layout        -302     -32      -2,448
-hold buffers                           322      477      3,053
-timing repair buffers                  406      1,058    4,306
-repeaters for slew, load and length    562      1,144    5,640
-port buffers                           312      1,461    3,957
-clock tree                             156      69       1,317
-timing repair gate remaps              334      40       2,712
+synthesized netlist                    24,146   1,850    195,018
+removed or merged in the layout        -210     -34      -1,714
+hold buffers                           283      620      2,884
+timing repair buffers                  195      968      2,528
+repeaters for slew, load and length    613      1,163    6,067
+port buffers                           314      1,459    3,971
+clock tree                             155      71       1,311
+timing repair gate remaps              127      27       1,043
 tie cells at slice inputs              0        30       30
 scan lockup latches                    0        2        2
-routed layout                          25,936   6,109    213,597
+spare cells                            400      80       3,280
+routed layout                          26,023   6,236    214,420
 =====================================  =======  =======  ========
 
-In the slice, 116 of the 322 hold buffers feed a scan input (1,419 of 1,605 in release 1.0), because the chain links are repaired to a target of their own (Hold repair targets). Placement keeps none of the buffers of its own timing-driven passes, so the slice's 562 repeaters are what the slew and load limits of its high-fanout nets need. The spine grows about three times: its synthesized logic is small, but it spans the 628.8 um height of the die between the slices' spine edges and the ports at its ends, so the repair of slew and load adds 1,144 repeaters, and its 1,464 signal pins take 1,461 port buffers. The router's noise cures, which buffered every net over the slices in release 1.0, are off (runs/25). The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000 (runs/10); the spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000 (review R10).
+In the slice, 90 of the 283 hold buffers feed a scan input (116 of 322 in release 1.1 and 1,419 of 1,605 in release 1.0), because the chain links are repaired to a target of their own (Hold repair targets). Placement keeps none of the buffers of its own timing-driven passes, so the slice's 613 repeaters are what the slew and load limits of its high-fanout nets need. The spine grows about three times: its synthesized logic is small, but it spans the 628.8 um height of the die between the slices' spine edges and the ports at its ends, so the repair of slew and load adds 1,163 repeaters, and its 1,464 signal pins take 1,459 port buffers. The router's noise cures, which buffered every net over the slices in release 1.0, are off (runs/25). The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000 (runs/10); the spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000 (review R10).
 
-Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells of the block. The area report counts them on the routed layouts (runs/25): SLVT is 264 of the slice's 25,936 logic cells (1.02%), none of the top's 6,109, and 2,112 of the block's 213,597 (0.99%). The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
+Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells of the block. The area report counts them on the routed base layouts (runs/27): SLVT is 680 of the slice's 26,023 logic cells (2.61%), none of the top's 6,236, and 5,440 of the block's 214,420 (2.54%). The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
 
 Hold repair targets
 ~~~~~~~~~~~~~~~~~~~
