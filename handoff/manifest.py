@@ -48,7 +48,7 @@ VIEWS = [
     ('slice/qm_slice_shift.sdc', 'constraints of qm_slice in mode shift, with its port budgets',
      'make handoff (handoff/mode_sdc.py)'),
     ('doc/integration.rst', 'integration notes: views, placement, clocks and resets, slice budgets, timing across '
-     'both levels, BIST, test sequence, power and IR drop', 'copied from the repository at the commit above'),
+     'both levels, BIST, test sequence, power and IR drop, the engineering change of release 1.2', 'copied from the repository at the commit above'),
     ('doc/interface.rst', 'the interface: clocks and resets, each port group, the register port and its '
      'registers, the test ports', 'copied from the repository at the commit above'),
     ('doc/spec.rst', 'the specification of the block', 'copied from the repository at the commit above'),
@@ -63,14 +63,31 @@ def fail(message):
     sys.exit(1)
 
 
+# The makers of the layout views where the hand-off is of an ECO'd design
+ECO_MAKERS = {
+    'make gds-top (layout flow of the top, GDS merge)': 'make eco-top (the base top around the ECO\'d slice, GDS merge)',
+    'make gds-top (layout flow of the top)': 'make eco-top (the base top around the ECO\'d slice)',
+    'make gds-slice (layout flow of the slice)': 'make eco-slice (the ECO on the base slice\'s spare cells)',
+    'make views-slice (SS session)': 'make views-slice-eco (SS session)',
+    'make views-slice (TT session)': 'make views-slice-eco (TT session)',
+    'make views-slice (FF session)': 'make views-slice-eco (FF session)',
+    'make views-top (SS session)': 'make handoff, views of the ECO top (SS session)',
+    'make views-top (TT session)': 'make handoff, views of the ECO top (TT session)',
+    'make views-top (FF session)': 'make handoff, views of the ECO top (FF session)',
+}
+
+
 def run_verdict(folder, level):
+    """The run's line for the manifest, and whether it is an ECO's run of the level."""
     report = Path(folder) / 'report.json'
     if not report.is_file():
         fail('%s is missing' % report)
     data = json.loads(report.read_text())
-    if data.get('verdict') != 'PASS' or data.get('name') != level:
+    name = data.get('name')
+    if data.get('verdict') != 'PASS' or name not in (level, level + '_eco'):
         fail('%s is no passing run of %s' % (report, level))
-    return 'sign-off command %s, whole run of %s, SIGNOFF PASS (%s)' % (data['version'], level, folder)
+    line = 'sign-off command %s, whole run of %s, SIGNOFF PASS (%s)' % (data['version'], name, folder)
+    return line, name != level
 
 
 def git(*words):
@@ -86,23 +103,29 @@ def main():
     arguments = parser.parse_args()
 
     root = Path(arguments.handoff)
-    runs = {'slice': run_verdict(arguments.slice_run, 'qm_slice'), 'top': run_verdict(arguments.top_run, 'qm_top')}
+    slice_run, slice_eco = run_verdict(arguments.slice_run, 'qm_slice')
+    top_run, top_eco = run_verdict(arguments.top_run, 'qm_top')
+    if slice_eco != top_eco:
+        fail('the slice and top runs are not both of the base or both of the ECO')
+    runs = {'slice': slice_run, 'top': top_run}
+    views = [(pattern, contents, ECO_MAKERS.get(maker, maker) if slice_eco else maker)
+             for pattern, contents, maker in VIEWS]
     commit = git('rev-parse', '--short', 'HEAD')
     changed = git('status', '--porcelain', '--untracked-files=no')
 
     files = sorted(str(path.relative_to(root)) for path in root.rglob('*')
                    if path.is_file() and path.name != Path(arguments.out).name)
-    for pattern, _, _ in VIEWS:
+    for pattern, _, _ in views:
         if not any(ch in pattern for ch in '*?[') and pattern not in files:
             fail('%s is missing from %s' % (pattern, root))
 
     rows = []
     reading = [name for name in files if name.startswith('read/') and name != 'read/summary.txt']
-    order = [view[0] for view in VIEWS]
+    order = [view[0] for view in views]
     for name in sorted(set(files) - set(reading), key=lambda name: order.index(
-            next(view[0] for view in VIEWS if fnmatch.fnmatch(name, view[0])))
-            if any(fnmatch.fnmatch(name, view[0]) for view in VIEWS) else -1):
-        entry = next((view for view in VIEWS if fnmatch.fnmatch(name, view[0])), None)
+            next(view[0] for view in views if fnmatch.fnmatch(name, view[0])))
+            if any(fnmatch.fnmatch(name, view[0]) for view in views) else -1):
+        entry = next((view for view in views if fnmatch.fnmatch(name, view[0])), None)
         if entry is None:
             fail('%s is in the hand-off but not in the manifest' % name)
         path = root / name
