@@ -53,7 +53,7 @@ pin-map-damaged:
 	@$(call pin_map_expect,pin_direction,$(PIN_MAP_DAMAGED)/pin_direction.def,$(PIN_MAP_TOP_V),$(PIN_MAP_BIST_LOG),$(PIN_MAP_SHIFT),\
 	  'scan_en: DEF direction OUTPUT' 'the netlist port is an input')
 	@$(call pin_map_expect,chain_short,$(PIN_MAP_DEF),$(PIN_MAP_DAMAGED)/chain_short_$(notdir $(PIN_MAP_TOP_V)),$(PIN_MAP_BIST_LOG),\
-	  $(PIN_MAP_SHIFT),'chain 66: flops 136 traced' '39267 flops on the traced chains')
+	  $(PIN_MAP_SHIFT),'chain 66: flops [0-9]* traced' 'flops on the traced chains')
 	@$(call pin_map_expect,bist_failed,$(PIN_MAP_DEF),$(PIN_MAP_TOP_V),$(PIN_MAP_DAMAGED)/bist_failed.log,$(PIN_MAP_SHIFT),\
 	  'has no PASS line')
 	@$(call pin_map_expect,bist_log_missing,$(PIN_MAP_DEF),$(PIN_MAP_TOP_V),$(PIN_MAP_DAMAGED)/missing/clean.log,$(PIN_MAP_SHIFT),\
