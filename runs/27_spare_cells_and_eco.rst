@@ -122,8 +122,57 @@ changed endpoints have hold of +60.7 ps (the spare flop), +50.6 ps (GRANT_OVERFL
     gds_xor: FAIL, well fin Gate GCut Active Nselect Pselect LIG LISD V0 SDT BOUNDARY changed
     caught: a slice with a cell moved
 
+The top's ECO run, against the routed base top::
+
+    PASS  frozen       17 of 17 items passed
+    cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=0
+    ports, netlist, clock_tree, placement, base_layers, pins, pin_order, outline: 0 changes
+    layer/M1 to layer/M9: 0 changes
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS qm_top_eco: 30 passed
+
+Its setup slack is +28.6 ps and its hold +11.7 ps (base +28.3 and +11.7 ps); static drop
+1.77% VDD and 1.86% VSS; power 504.48 mW with each slice copy at 62.7 mW. The base top was run
+again with 62.7 mW a slice (62.6 before) and recorded.
+
+The project's own checks on the ECO'd design
+--------------------------------------------
+
+=========================================  ===============================================
+check                                      result
+=========================================  ===============================================
+collar check, ECO'd slice                  PASS, 10 macros, 0 pins failing; both damaged
+                                           collar copies refused
+scan flush, ECO'd slice                    8 chains of 610 flops, 5,008 bits
+scan flush, ECO'd top                      68 chains, 42,568 bits, also with 2 ns of
+                                           register clock skew either way
+four-state reset                           slice 8, top 31 control outputs known
+BIST fault runs                            slice 7, top 9 runs, each naming its memory
+damaged top netlists                       all ten refused
+flat timing, SS and FF, every mode         setup +30.8 ps (func), hold +11.0 ps
+lockup latches in shift                    setup +2,474.8 ps, hold +37.1 ps
+clock insertion and skew, SS               411.0 to 437.1 ps, skew 26.1 ps, latest 468.3 ps
+damaged flat runs                          latch bypass fails hold (-1,566.6 ps SS,
+                                           -1,747.9 ps FF); a dropped net refused
+``make handoff``                           passed in 2 minutes 23 seconds
+=========================================  ===============================================
+
 What failed on the way
 ----------------------
+
+* Flat timing of the ECO'd design failed in every session: the open outputs of the unused
+  spare gates (2,368 in all, 8 slice copies and the top) carry no parasitics, and the list of
+  drivers that may lack them named drivers one by one. The list now names the spare outputs by
+  a pattern (``spare_*/Y``), whose matches may lack parasitics only with no load. Given a
+  session table in which one spare output had a load, the summary refused it::
+
+      Parasitics: func_FF: spare_00_aoi21/Y is an open spare output by its pattern, but its net has 1
+      flat timing: FAIL in func_FF
+
+* ``make handoff`` stopped at the manifest, which took the ECO's slice run as no run of
+  ``qm_slice``; it now takes the ECO's runs of both levels, and lists the layout views as made
+  by the ECO's targets. The pin map's damaged case of a shortened chain expected release 1.1's
+  chain lengths (136 flops traced); it now expects the form of the message.
 
 * The first change list wrote the strobes at ``proceed && write_access``, as the first RTL
   patch did, and put the refuse-all bit in bit 12 (116 ps of read slack in release 1.1). No net
@@ -158,6 +207,13 @@ registers alone with ``bist_mode`` held (review E10). On the ECO'd slice::
     collar check: PASS, 10 macros, 0 pins failing
     caught collar_missing: u_link2 we_in: no BIST path and no select: the collar is missing; ...
     caught collar_bist_input: u_link2 we_in: in BIST mode it follows deq_turn$_DFF_P_, not the BIST engine alone ...
+
+CI
+--
+
+``make ci`` on a clean clone of commit 8aeee23 with an empty ``HOME`` passed, 10 checks in
+19 minutes 22 seconds, beside the two whole runs of the top (``eco-rtl-top`` 383 s,
+``eco-rtl-slice`` 42 s). Later commits change checks, documents and records only.
 
 Not checked
 -----------
