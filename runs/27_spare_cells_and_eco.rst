@@ -102,7 +102,9 @@ the patched RTL (24,089 cells, 4,841 registers). The ECO's worst setup path runs
 ``reg_addr[5]`` to ``u_registers.reg_rdata[23]`` through the read-back gates, +68.9 ps at SS
 (base +84.8 ps); hold is unchanged at +11.0 ps. On the flow's estimate at FF, the new and
 changed endpoints have hold of +60.7 ps (the spare flop), +50.6 ps (GRANT_OVERFLOW), +64.7 ps
-(the admission borrow) and +72.5 ps (reg_rdata[23]), above the 25 ps target. Power is
+(the admission borrow) and +72.5 ps (reg_rdata[23]), above the 25 ps target. Read again on the sign-off run's FF extraction (its
+``parasitics/FF.spef``, in the layout tool's timer with the flow's constraints), the four
+endpoints have +58.6, +46.4, +63.7 and +71.1 ps. Power is
 62.638 mW against 62.637 mW, and M5 and M6 carry exactly the base's wire length (39,955 and
 23,025 um).
 
@@ -220,5 +222,3 @@ Not checked
 
 * The sign-off's DRC deck ran on 36 of the slice's 165 windows in each run; whether the
   windows drawn covered the ECO's wires was not looked at.
-* The hold figures of the new paths above are the flow's estimate; the sign-off run's hold
-  check covers every endpoint, but was not read endpoint by endpoint.
