@@ -33,6 +33,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] hold_repair.tcl]
 set block [ord::get_db_block]
 set endpoints {}
+set tied 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set kind "scan input, chain link"
@@ -40,6 +41,13 @@ foreach inst [$block getInsts] {
     set kind "scan input, chain head"
   }
   lappend endpoints [list [$inst getName]/SI $kind]
+
+  # An unused spare flop's D is tied low and ends no path.
+  set data_driver [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$data_driver ne "NULL" && [string match TIE* [[[$data_driver getInst] getMaster] getName]]} {
+    incr tied
+    continue
+  }
   lappend endpoints [list [$inst getName]/D "data input"]
 }
 
@@ -92,6 +100,8 @@ foreach kind {"scan input, chain link" "scan input, chain head" "data input"} {
     [tcl::mathfunc::min {*}[lmap row $members {lindex $row 2}]] \
     [dict get $least_extracted $kind] $near]
 }
+
+puts $report "data inputs tied to a constant, with no path: $tied"
 
 # largest losses
 puts $report "\nlargest losses (ps): endpoint, kind, estimate, extracted"
