@@ -1,7 +1,7 @@
 Moguer-QM integration
 =====================
 
-The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. Release 1.2 is the design handed off: the base layout with spare cells and the slice's metal-only engineering change on them (below). The figures here come from the work build of release 1.2 (runs/27), which built the base and the ECO of both levels and signed off all four.
+The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. Release 1.2 is the design handed off: the base layout with spare cells and the slice's metal-only engineering change on them (below). The figures here come from the release run of release 1.2 (runs/28), which built the base and the ECO of both levels from a clean checkout and signed off all four, and gave the same figures as the work build of runs/27.
 
 Views
 -----

@@ -171,6 +171,16 @@ What failed on the way
       Parasitics: func_FF: spare_00_aoi21/Y is an open spare output by its pattern, but its net has 1
       flat timing: FAIL in func_FF
 
+* ``make hold-loss-slice`` stopped on the base slice: an unused spare flop's D is tied low and
+  ends no path, so its slack is infinite both ways. Such inputs are now left out and counted
+  (40). On the base slice the near chain links lose 6.53 ps, which with flat timing's 6 ps
+  needs 13 ps, under the 14 ps target; the least extracted link slack is 11.09 ps::
+
+      kind                      count  max loss      99 %   min est   min ext max loss near
+      scan input, chain link     4872     10.72      5.11     14.00     11.09         6.53
+      scan input, chain head        8     27.29      9.38     28.02     20.85         7.16
+      data input                 4840     19.04      8.13     23.58     19.74         8.13
+
 * ``make handoff`` stopped at the manifest, which took the ECO's slice run as no run of
   ``qm_slice``; it now takes the ECO's runs of both levels, and lists the layout views as made
   by the ECO's targets. The pin map's damaged case of a shortened chain expected release 1.1's

@@ -245,9 +245,18 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
    * - 27_spare_cells_and_eco
      - both
      - spare cells in the base layers of both levels, SIGNOFF PASS at both levels; release 1.2's change as a metal-only ECO on them, SIGNOFF PASS at both levels against the base
-     - +84.8 slice, +28.3 top; ECO +68.9 slice
+     - +84.8 slice, +28.3 top; ECO +68.9 slice, +28.6 top
      - 0
-     - +11.0 slice, +11.7 top; ECO +11.0 slice
+     - +11.0 slice, +11.7 top; ECO +11.0 slice, +11.7 top
+     - 0
+     - 0 / 0
+     - 3,892 slice, 695 top
+   * - 28_release_1.2
+     - both
+     - release 1.2 from a clean checkout of commit 99f439f: make signoff under the release bars and make handoff, SIGNOFF PASS at both levels of the base and of the ECO
+     - +84.8 slice, +28.3 top; ECO +68.9 slice, +28.6 top
+     - 0
+     - +11.0 slice, +11.7 top; ECO +11.0 slice, +11.7 top
      - 0
      - 0 / 0
      - 3,892 slice, 695 top
