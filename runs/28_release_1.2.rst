@@ -5,7 +5,7 @@ Release 1.2 is commit 99f439f: the base layouts of record 27 with their spare ce
 slice's change as a metal-only ECO on them. It was built once from a clean clone of the
 repository with an empty build folder, on one 15-core machine, on 2026-12-21 and 22 (times
 UTC). A run of ``make ci`` on a clean clone of a later commit (d3c2605, documents and records
-only after 99f439f) ran beside it.
+only after 99f439f) ran beside it and passed, 10 checks in 17 minutes.
 
 Commands
 --------
@@ -97,4 +97,5 @@ Not checked
 
 The release ran on the same machine as the work build. The hand-off carries the documents as
 they stood at commit 99f439f, which give the work build's figures; the later commits change
-the README, the tools' README, the integration notes' first paragraph and the run records.
+the README, the tools' README, the integration notes' first paragraph, the run records, and
+the hold loss check, which ``make signoff`` does not run.
