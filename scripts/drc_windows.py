@@ -140,9 +140,12 @@ def find_tile(path):
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: drc_windows.py LEVEL OUT_FOLDER [OUT_FOLDER...]")
-    level, folders = sys.argv[1], [Path(folder) for folder in sys.argv[2:]]
+    arguments = sys.argv[1:]
+    listed = "--list" in arguments
+    arguments = [argument for argument in arguments if argument != "--list"]
+    if len(arguments) < 2:
+        sys.exit("usage: drc_windows.py [--list] LEVEL OUT_FOLDER [OUT_FOLDER...]")
+    level, folders = arguments[0], [Path(folder) for folder in arguments[1:]]
     if len({folder.resolve() for folder in folders}) < len(folders):
         fail("a folder is given twice; it is one draw")
     draws = [read_draw(folder, level) for folder in folders]
@@ -177,8 +180,12 @@ def main():
     print(f"level {level}, draws: {len(draws)}, die {die_width} x {die_height} um, tiles of {TILE:g} um: {total}")
     for row in [dict(zip(columns, columns))] + draws:
         print("  ".join(str(row[column]).ljust(width) for column, width in zip(columns, widths)).rstrip())
-    distinct = len(set().union(*(draw["tiles"] for draw in draws)))
+    checked = set().union(*(draw["tiles"] for draw in draws))
+    distinct = len(checked)
     print(f"distinct tiles: {distinct} of {total}; unchecked: {total - distinct}")
+    if listed:
+        print("tiles checked (column, row from the south-west, 10 um each): "
+              + " ".join(f"{column},{row}" for column, row in sorted(checked)))
 
 
 if __name__ == "__main__":
