@@ -230,5 +230,9 @@ CI
 Not checked
 -----------
 
-* The sign-off's DRC deck ran on 36 of the slice's 165 windows in each run; whether the
-  windows drawn covered the ECO's wires was not looked at.
+* The sign-off's DRC deck runs on 36 of the slice's 165 windows in each run. The ECO'd
+  slice's whole run and three more draws (``signoff run signoff/qm_slice_eco.toml --only drc
+  --seed N`` for N of 2 to 4) passed without a violation, and ``scripts/drc_windows.py --list``
+  counts 85 distinct windows among them. The ECO changed wires (statements of the DEF added or
+  removed) in 32 windows, of which 29 were checked; windows (0, 6), (0, 12) and (4, 8), counted
+  in 10 um tiles from the south-west, were not. The top was not drawn again.
