@@ -79,7 +79,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci rtl-top rtl-slice bist-unit
 
 # what every landing must pass
-CI_TARGETS = rtl-top rtl-slice eco-rtl-top eco-rtl-slice bist-unit place-slice equiv-slice check-floorplan early-slice early-top
+CI_TARGETS = rtl-top rtl-slice bist-unit place-slice equiv-slice check-floorplan early-slice early-top
 
 # CI does not route the slice, so the top is synthesized and checked against views of the
 # placed slice.
@@ -114,79 +114,22 @@ bist-unit:
 include tests/netlist/netlist.mk
 include flow/flat/flat.mk
 include handoff/handoff.mk
-include eco/eco.mk
-
-# ---------------------------------------------------------------- ECO of release 1.2
-
-.PHONY: eco-slice views-slice-eco signoff-slice-eco eco-xor eco-xor-damaged
-
-eco-slice: $(ECO_SLICE_FINAL)/qm_slice.def $(ECO_SLICE_FINAL)/qm_slice.gds
-
-views-slice-eco: $(ECO_SLICE_VIEWS)/qm_slice.lef
-
-signoff-slice-eco: $(ECO_SLICE_FINAL)/qm_slice.def $(ECO_SLICE_FINAL)/qm_slice.gds $(ECO_SLICE_NETLIST)
-	signoff run signoff/qm_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/qm_slice_eco_full
-
-# The ECO's masks: each level's base and ECO GDS compared layer by layer. No base layer may
-# change at either level, nor M5 and M6 in the slice, nor any of the top's own shapes. The
-# comparison must refuse a copy of the base slice with one cell moved.
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-ECO_LYP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-ECO_REPORTS = $(BUILD)/eco/reports
-
-eco-xor: $(SLICE_FINAL)/qm_slice.gds $(ECO_SLICE_FINAL)/qm_slice.gds $(TOP_FINAL)/qm_top.gds $(ECO_TOP_FINAL)/qm_top.gds
-	@mkdir -p $(ECO_REPORTS)
-	$(KLAYOUT_PYTHON) scripts/gds_xor.py $(SLICE_FINAL)/qm_slice.gds $(ECO_SLICE_FINAL)/qm_slice.gds --top qm_slice \
-	  --lyp $(ECO_LYP) --frozen M5,M6 > $(ECO_REPORTS)/xor_slice.txt; status=$$?; cat $(ECO_REPORTS)/xor_slice.txt; exit $$status
-	$(KLAYOUT_PYTHON) scripts/gds_xor.py $(TOP_FINAL)/qm_top.gds $(ECO_TOP_FINAL)/qm_top.gds --top qm_top \
-	  --lyp $(ECO_LYP) --frozen ALL --own > $(ECO_REPORTS)/xor_top.txt; status=$$?; cat $(ECO_REPORTS)/xor_top.txt; exit $$status
-
-eco-xor-damaged: $(SLICE_FINAL)/qm_slice.gds
-	@mkdir -p $(ECO_REPORTS)
-	$(KLAYOUT_PYTHON) scripts/gds_xor.py $(SLICE_FINAL)/qm_slice.gds --moved-copy $(ECO_REPORTS)/moved.gds --top qm_slice
-	@if $(KLAYOUT_PYTHON) scripts/gds_xor.py $(SLICE_FINAL)/qm_slice.gds $(ECO_REPORTS)/moved.gds --top qm_slice \
-	    --lyp $(ECO_LYP) --frozen M5,M6 > $(ECO_REPORTS)/xor_moved.txt; then \
-	  cat $(ECO_REPORTS)/xor_moved.txt; echo "NOT CAUGHT: the comparison passed a slice with a cell moved"; exit 1; \
-	fi; tail -1 $(ECO_REPORTS)/xor_moved.txt; echo "caught: a slice with a cell moved"
-
-# The spare islands of the ECO'd slice, wired ones in red (doc/images/slice_spares.png is a copy)
-.PHONY: picture-spares
-picture-spares: $(ECO_SLICE_FINAL)/qm_slice.def
-	@mkdir -p $(ECO_REPORTS)
-	SLICE_DEF=$< LEFS="$(filter-out %/qm_slice.lef,$(TOP_OVERVIEW_LEFS))" IMAGE=$(ECO_REPORTS)/slice_spares.png \
-	  $(KLAYOUT_PYTHON) flow/slice/spare_picture.py
-
-# The released design is the ECO's: the project's netlist checks, flat timing, clock report and
-# hand-off read its levels.
-RELEASE_LEVELS = NETLIST_BUILD=$(BUILD)/eco/netlist NETLIST_DEF=$(ECO_SLICE_FINAL)/qm_slice.def \
-  NETLIST_TOP_BUILD=$(BUILD)/eco/netlist_top NETLIST_TOP_DEF=$(ECO_TOP_FINAL)/qm_top.def \
-  NETLIST_SLICE_DEF=$(ECO_SLICE_FINAL)/qm_slice.def NETLIST_SLICE_LEF=$(ECO_SLICE_VIEWS)/qm_slice.lef \
-  FLAT_BUILD=$(BUILD)/eco/flat FLAT_SLICE_SIGNOFF=$(BUILD)/signoff/qm_slice_eco_full \
-  FLAT_TOP_SIGNOFF=$(BUILD)/signoff/qm_top_eco_full FLAT_SLICE_SPEF=$(ECO_SLICE_FINAL)/qm_slice.spef \
-  FLAT_TOP_SPEF=$(ECO_TOP_FINAL)/qm_top.spef HANDOFF_SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
-  HANDOFF_SLICE_FINAL=$(ECO_SLICE_FINAL) HANDOFF_TOP_FINAL=$(ECO_TOP_FINAL) HANDOFF_TOP_VIEWS=$(ECO_TOP_VIEWS)
 
 # ---------------------------------------------------------------- sign-off of every level
 
 .PHONY: signoff
 
-# The base of both levels first, the slice before the top, which reads its views and its whole
-# run, then the area report of the base. Then the ECO of both levels and their whole runs, the
-# comparison of their masks, and the project's own netlist, flat timing and clock checks on the
-# ECO'd design, which is released. The top's netlist checks and flat timing are also run on
-# damaged copies that they must refuse.
+# The slice before the top, which reads its views and its whole run, then the area report, and
+# the project's own netlist, flat timing and clock checks on the routed design. The top's
+# netlist checks and flat timing are also run on damaged copies that they must refuse.
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) views-slice
 	$(MAKE) signoff-top
 	$(MAKE) area-report
-	$(MAKE) signoff-slice-eco
-	$(MAKE) views-slice-eco
-	$(MAKE) signoff-top-eco
-	$(MAKE) eco-xor eco-xor-damaged
-	$(MAKE) $(RELEASE_LEVELS) netlist-checks netlist-top netlist-top-damaged
-	$(MAKE) $(RELEASE_LEVELS) flat-timing clock-report
-	$(MAKE) $(RELEASE_LEVELS) flat-lockup-damaged flat-parasitics-damaged
+	$(MAKE) netlist-checks netlist-top netlist-top-damaged
+	$(MAKE) flat-timing clock-report
+	$(MAKE) flat-lockup-damaged flat-parasitics-damaged
 
 # ---------------------------------------------------------------- areas
 

@@ -264,7 +264,7 @@ Each reset is synchronized in its own domain and then used synchronously. No por
 
 The walk waits while ``bist_mode`` is high, with ``enq_ready`` and the credits held, because the collars would otherwise discard its writes (review R8). Register accesses are held only during the reset and while the walk actually runs. BIST can therefore be started and read with ``bist_mode`` high from power-up (review S2).
 
-Release 1.2 adds two slice register functions, which release 1.1 and its layout lack (Moguer-QM interface, section Register port, Slice registers). A STATUS write with bit 3 set clears GRANT_OVERFLOW, and CONTROL bit 23 refuses every copy as a threshold refusal does. Both are decoded in the access sequence's WRITE_SETTLE state, a cycle after a table write takes effect and a cycle before the slice acknowledges. The refuse-all bit is bit 23 because the read data bits above the threshold table's 21 had the most setup slack in the base layout (155 to 176 ps, against 86 to 121 ps for bits 0 to 20), and bit 23 the most, which the ECO's read-back gates spend. The clear is a one-cycle pulse into the dequeue pipeline's overflow flop, where an overflow in the same cycle wins. The refuse bit is a flop that is ORed into the admission borrow register beside the headroom, so the one-cycle admission loop is unchanged. A core reset clears both. The layout takes the change as a metal-only ECO on spare cells, and the RTL and bench of release 1.1 stay frozen, with the change kept as patches beside them.
+Release 1.2 adds two slice register functions, which release 1.1 and its layout lack (Moguer-QM interface, section Register port, Slice registers). A STATUS write with bit 3 set clears GRANT_OVERFLOW, and CONTROL bit 23 refuses every copy as a threshold refusal does. Both are decoded in the access sequence's WRITE_SETTLE state, a cycle after a table write takes effect and a cycle before the slice acknowledges. The refuse-all bit is bit 23 because the read data bits above the threshold table's 21 had the most setup slack in the base layout (155 to 176 ps, against 86 to 121 ps for bits 0 to 20), and bit 23 the most, which the ECO's read-back gates spend. The clear is a one-cycle pulse into the dequeue pipeline's overflow flop, where an overflow in the same cycle wins. The refuse bit is a flop that is ORed into the admission borrow register beside the headroom, so the one-cycle admission loop is unchanged. A core reset clears both. Release 1.2's layout took the change as a metal-only ECO on spare cells, with the RTL and bench of release 1.1 frozen and the change kept as patches beside them. From release 1.3 the change is part of the RTL and the bench (section RTL freeze record).
 
 BIST
 ----
@@ -442,6 +442,16 @@ The slice budgets follow from these. The enqueue and release pins of a slice abu
      - 3,000
      - the top's figure
      - 6,964
+
+RTL freeze record
+-----------------
+
+The RTL and the bench are frozen at each release, and change only for the reason given here.
+
+* Release 1.0 froze the RTL and the specification's bench.
+* Release 1.1 recovered layout-added cells, with the RTL and bench unchanged.
+* Release 1.2 added the two register functions of section Register port and resets as a metal-only ECO on the spare cells of the base layers. The RTL and bench stayed frozen, and the change was kept as two patches, one of the RTL and one of the bench, applied to copies of them by the build.
+* Release 1.3 makes new base layers of both levels, for the faster grade of section Clocks and modes, so the metal-only ECO has no base to be made on. The new base layers carry release 1.2's change, so its two patches are applied to the RTL and the bench as they stood, exactly as the build applied them, and the specification's bench is release 1.0's with the bench patch applied. The function is release 1.2's: a rebuild of release 1.2 and the RTL of release 1.3 take the same register accesses to the same results.
 
 Figures
 -------

@@ -11,7 +11,7 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_SLICE_RUN ?= $(FLAT_SLICE_SIGNOFF)
 HANDOFF_TOP_RUN   ?= $(FLAT_TOP_SIGNOFF)
 
-# the routed levels handed off: those of the base unless the caller names others (the ECO's)
+# the routed levels handed off
 HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
 HANDOFF_SLICE_FINAL ?= $(SLICE_FINAL)
 HANDOFF_TOP_FINAL   ?= $(TOP_FINAL)
@@ -24,9 +24,9 @@ HANDOFF_IMAGES = $(addprefix doc/,$(shell sed -n 's/^\.\. image:: *//p' $(HANDOF
 
 .PHONY: handoff handoff-steps handoff-files handoff-sdc handoff-manifest
 
-# The hand-off is of the released design, the ECO's (RELEASE_LEVELS in the Makefile).
-handoff: $(ECO_SLICE_VIEWS)/qm_slice.lef $(ECO_TOP_FINAL)/qm_top.gds $(ECO_TOP_VIEWS)/qm_top.lef
-	$(MAKE) $(RELEASE_LEVELS) handoff-steps
+# The hand-off is of the released design, whose whole runs make signoff has made.
+handoff: $(SLICE_VIEWS)/qm_slice.lef $(TOP_FINAL)/qm_top.gds $(TOP_VIEWS)/qm_top.lef
+	$(MAKE) handoff-steps
 
 # Each check of the hand-off is also run once on damaged inputs that it must refuse.
 handoff-steps:

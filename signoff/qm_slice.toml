@@ -67,9 +67,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
 
-# register write data above the widest slice register field
+# register write data above the widest slice register field, but CONTROL's bit 23
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the widest slice register field (a threshold table entry) is 21 bits, and bits 31:21 of a write are reserved"
+reason = "the widest slice register field (a threshold table entry) is 21 bits, and of bits 31:21 of a write only bit 23 (CONTROL's REFUSE_ALL) is read"

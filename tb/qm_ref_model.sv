@@ -134,6 +134,9 @@ package qm_ref_model;
     int    profile[QUEUES];
     logic [20:0] threshold[8][4];
 
+    // CONTROL bit 23 (release 1.2): every copy is refused as by its threshold
+    bit    refuse_all;
+
     // free counts and the packets in the pool
     int free_nodes;
     int free_descriptors;
@@ -192,6 +195,7 @@ package qm_ref_model;
           threshold[p][d] = THRESHOLD_RESET;
         end
       end
+      refuse_all = 1'b0;
       free_nodes = NODES;
       free_descriptors = DESCRIPTORS;
       remaining.delete();
@@ -261,7 +265,7 @@ package qm_ref_model;
             occupied += added[j];
           end
         end
-        fits = (occupied + int'(packet.length)) <= int'(threshold[profile[result.queue[k]]][packet.precedence]);
+        fits = !refuse_all && (occupied + int'(packet.length)) <= int'(threshold[profile[result.queue[k]]][packet.precedence]);
         // a copy that fails both conditions is a threshold refusal
         if (!fits) begin
           result.cause[k] = 2'(CAUSE_THRESHOLD);

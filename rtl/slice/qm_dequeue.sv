@@ -23,6 +23,7 @@ module qm_dequeue
   input  logic [31:0]                 gnt_queue,
   output logic                        gnt_credit,
   output logic                        grant_overflow,
+  input  logic                        overflow_clear,
 
   // Queue state
   output logic                        state_read_valid,
@@ -136,11 +137,14 @@ module qm_dequeue
 
   assign start = deq_turn && run && waiting_valid;
 
+  // Overflow flag, sticky until a STATUS write clears it; an overflow wins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_overflow <= 1'b0;
     end else if (overflow) begin
       grant_overflow <= 1'b1;
+    end else if (overflow_clear) begin
+      grant_overflow <= 1'b0;
     end
   end
 
@@ -327,5 +331,8 @@ module qm_dequeue
 
   // Never take from an empty queue
   a_take_counted : assert property (@(posedge clk) disable iff (!rst_n) deq_turn && entry_take |-> newest_copies != '0);
+
+  // An overflow in the cycle of a clear leaves the flag set
+  a_overflow_kept : assert property (@(posedge clk) disable iff (!rst_n) overflow |=> grant_overflow);
 
 endmodule

@@ -42,6 +42,7 @@ module qm_enqueue
   input  logic [2:0]           profile,
   output logic [4:0]           threshold_select,
   input  logic [20:0]          threshold,
+  input  logic                 refuse_all,
 
   // Queue state
   output logic                 state_read_valid,
@@ -299,7 +300,8 @@ module qm_enqueue
   assign remain_read_valid = copy_active && !copy_first;
   assign remain_read_word = copy_desc[DESC_W-1:3];
 
-  // Headroom while the queue state is read, borrow kept beside it
+  // Headroom while the queue state is read, borrow kept beside it; the
+  // refuse-all control sets the borrow, which refuses the copy as a threshold does
   assign threshold_select = {copy_profile, copy_fields.precedence};
   assign headroom = {1'b0, threshold} - (OCCUPANCY_W + 1)'(copy_fields.length);
 
@@ -324,7 +326,7 @@ module qm_enqueue
       admit_pointer <= copy_fields.pointer;
       admit_total <= copy_total;
       admit_headroom <= headroom[OCCUPANCY_W-1:0];
-      admit_borrow <= headroom[OCCUPANCY_W];
+      admit_borrow <= headroom[OCCUPANCY_W] | refuse_all;
     end
   end
 

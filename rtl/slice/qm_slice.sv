@@ -92,6 +92,7 @@ module qm_slice
   logic                         deq_desc_free_valid;
   logic [DESC_W-1:0]            deq_desc_free_index;
   logic                         grant_overflow;
+  logic                         overflow_clear;
 
   // Shared state
   queue_state_t                 state_view;
@@ -124,6 +125,7 @@ module qm_slice
   logic [20:0]                  table_data;
   logic [20:0]                  read_threshold;
   logic [2:0]                   read_profile;
+  logic                         refuse_all;
   logic                         count_read_request;
   logic [7:0]                   count_read_queue;
   logic                         count_read_dropped;
@@ -257,6 +259,7 @@ module qm_slice
     .profile               (profile),
     .threshold_select      (threshold_select),
     .threshold             (threshold),
+    .refuse_all            (refuse_all),
     .state_read_valid      (enq_state_read_valid),
     .state_read_queue      (enq_state_read_queue),
     .state_view_queue      (enq_state_view_queue),
@@ -304,6 +307,7 @@ module qm_slice
     .gnt_queue           (gnt_queue),
     .gnt_credit          (gnt_credit),
     .grant_overflow      (grant_overflow),
+    .overflow_clear      (overflow_clear),
     .state_read_valid    (deq_state_read_valid),
     .state_read_queue    (deq_state_read_queue),
     .state_view_queue    (deq_state_view_queue),
@@ -483,6 +487,8 @@ module qm_slice
     .table_data         (table_data),
     .read_threshold     (read_threshold),
     .read_profile       (read_profile),
+    .refuse_all         (refuse_all),
+    .overflow_clear     (overflow_clear),
     .count_read_request (count_read_request),
     .count_read_queue   (count_read_queue),
     .count_read_dropped (count_read_dropped),

@@ -2,7 +2,9 @@
 // A request is held until the initialization walk has finished (a walk held
 // back by bist_mode does not block it). Count reads wait for an enqueue slot
 // and table writes are acknowledged two cycles after they take effect, so
-// that the next admission already sees the new value.
+// that the next admission already sees the new value. A STATUS write with
+// bit 3 set clears GRANT_OVERFLOW, and CONTROL bit 23 refuses every copy;
+// both take effect in WRITE_SETTLE, before the acknowledge.
 module qm_slice_registers #(
   parameter int DESC_ENTRIES = 512,
   localparam int DESC_W = $clog2(DESC_ENTRIES)
@@ -20,13 +22,15 @@ module qm_slice_registers #(
   output logic            reg_ack,
   output logic [31:0]     reg_rdata,
 
-  // Admission tables
+  // Admission tables and controls
   output logic            threshold_write,
   output logic            profile_write,
   output logic [7:0]      table_index,
   output logic [20:0]     table_data,
   input  logic [20:0]     read_threshold,
   input  logic [2:0]      read_profile,
+  output logic            refuse_all,
+  output logic            overflow_clear,
 
   // Count reads through the enqueue pipeline
   output logic            count_read_request,
@@ -65,6 +69,7 @@ module qm_slice_registers #(
   logic          count_access;
   logic          threshold_access;
   logic          profile_access;
+  logic          control_write;
   logic [31:0]   read_data;
 
   logic [31:0]   threshold_drops;
@@ -85,6 +90,8 @@ module qm_slice_registers #(
   assign proceed = state == ACCESS && !walk_running;
   assign threshold_write = proceed && write_access && threshold_access;
   assign profile_write = proceed && write_access && profile_access;
+  assign control_write = state == WRITE_SETTLE && reg_addr == 12'h003;
+  assign overflow_clear = state == WRITE_SETTLE && reg_addr == 12'h000 && reg_wdata[3];
 
   // Access sequence
   always_ff @(posedge clk) begin
@@ -159,6 +166,7 @@ module qm_slice_registers #(
         12'h000: read_data = {28'd0, grant_overflow, bist_fail, bist_done, init_done};
         12'h001: read_data = 32'(free_descs);
         12'h002: read_data = 32'(free_nodes);
+        12'h003: read_data = {8'd0, refuse_all, 23'd0};
         12'h010: read_data = threshold_drops;
         12'h011: read_data = no_node_drops;
         12'h012: read_data = no_desc_drops;
@@ -177,6 +185,15 @@ module qm_slice_registers #(
       reg_rdata <= read_data;
     end else if (state == WRITE_DONE) begin
       reg_rdata <= '0;
+    end
+  end
+
+  // CONTROL: refuse every copy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refuse_all <= 1'b0;
+    end else if (control_write) begin
+      refuse_all <= reg_wdata[23];
     end
   end
 

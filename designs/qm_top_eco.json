@@ -1,87 +1,0 @@
-{
-  "top": "qm_top",
-  "files": [
-    "build/eco/src/rtl/common/qm_pkg.sv",
-    "build/eco/src/rtl/common/qm_sync.sv",
-    "build/eco/src/rtl/common/qm_reset_sync.sv",
-    "build/eco/src/rtl/common/qm_clock_gate.sv",
-    "build/eco/src/rtl/mem/*.sv",
-    "build/eco/src/rtl/slice/*.sv",
-    "build/eco/src/rtl/top/*.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 1.2047,
-      "target_ns": 1.2047
-    },
-    {
-      "port": "clk_reg",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_reg_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "qm_tb",
-    "files": [
-      "build/eco/src/tb/*.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=same_queue",
-      "+test=multicast",
-      "+test=grants",
-      "+test=admission",
-      "+test=exhaustion",
-      "+test=reg_reset",
-      "+test=core_reset",
-      "+test=bist",
-      "+test=bist_fault +mem_fault=4,u_link,17,5 +mem_mask_fault=2,u_qstate0,9",
-      "+test=bist_fault +mem_fault=1,u_,40,3 +mem_mask_fault=5,u_qstate1,30",
-      "+test=random +seed=1"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/eco/src/tb/qm_ref_model.sv",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_256x32",
-    "fakeregfile_128x64",
-    "fakeregfile_64x64",
-    "qm_slice"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/top/config.mk",
-    "sdc": [
-      "constraints/top/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_slice_packet_mops",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "Design and Implementation of a Multicast Input-Buffered ATM Switch for the iPOINT Testbed",
-      "VHDL Design of an ATM Switch"
-    ]
-  }
-}
