@@ -114,6 +114,7 @@ bist-unit:
 include tests/netlist/netlist.mk
 include flow/flat/flat.mk
 include handoff/handoff.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------- sign-off of every level
 
@@ -127,7 +128,7 @@ signoff:
 	$(MAKE) views-slice
 	$(MAKE) signoff-top
 	$(MAKE) area-report
-	$(MAKE) netlist-checks netlist-top netlist-top-damaged
+	$(MAKE) NETLIST_DEF=$(SLICE_FINAL)/qm_slice.def netlist-checks netlist-top netlist-top-damaged
 	$(MAKE) flat-timing clock-report
 	$(MAKE) flat-lockup-damaged flat-parasitics-damaged
 
