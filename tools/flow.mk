@@ -196,7 +196,8 @@ $(SLICE_VIEWS)/qm_slice.lef: $(SLICE_FINAL)/qm_slice.def $(SLICE_FINAL)/qm_slice
 # ---------------------------------------------------------------- slice ECO
 
 # The ECO edits a copy of the base's routed database in a variant of its own (eco), whose
-# final report and GDS are the flow's, as for the base.
+# final report and GDS are the flow's, as for the base. The change list is named by
+# ECO_CHANGES (eco/eco.mk).
 ECO_SLICE_BUILD   = $(BUILD)/eco/slice
 ECO_SLICE_RESULTS = $(SLICE_WORK)/results/asap7/qm_slice/eco
 ECO_SLICE_LOGS    = $(SLICE_WORK)/logs/asap7/qm_slice/eco
@@ -204,11 +205,11 @@ ECO_SLICE_ORFS    = $(SLICE_ORFS) FLOW_VARIANT=eco
 ECO_SLICE_FINAL   = $(ECO_SLICE_BUILD)/final
 ECO_SLICE_VIEWS   = $(ECO_SLICE_BUILD)/views
 
-$(ECO_SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb eco/slice_changes.txt flow/slice/eco.tcl flow/slice/eco_merge.tcl
+$(ECO_SLICE_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb $(ECO_CHANGES) $(ECO_NAMES) flow/slice/eco.tcl flow/slice/eco_merge.tcl
 	rm -rf $(ECO_SLICE_RESULTS) $(ECO_SLICE_LOGS)
 	mkdir -p $(ECO_SLICE_RESULTS) $(ECO_SLICE_LOGS) $(ECO_SLICE_BUILD)/reports
 	$(ECO_SLICE_ORFS) RUN_SCRIPT=$(abspath flow/slice/eco.tcl) RUN_LOG_NAME_STEM=eco \
-	  ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_CHANGES=$(abspath eco/slice_changes.txt) \
+	  ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_CHANGES=$(abspath $(ECO_CHANGES)) \
 	  ECO_RESULTS=$(ECO_SLICE_RESULTS) ECO_REPORT=$(abspath $(ECO_SLICE_BUILD))/reports/eco.txt ECO_FROZEN_LAYERS="M5 M6" \
 	  run > /dev/null 2>&1 || { grep -E '^Error|error' $(ECO_SLICE_LOGS)/eco.log | tail -5; exit 1; }
 	$(ECO_SLICE_ORFS) RUN_SCRIPT=$(abspath flow/slice/eco_merge.tcl) RUN_LOG_NAME_STEM=eco_merge \
