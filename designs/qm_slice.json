@@ -10,8 +10,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.2047,
-      "target_ns": 1.2047
+      "period_ns": 1.1377,
+      "target_ns": 1.1377
     }
   ],
   "reset": {

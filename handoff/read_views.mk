@@ -6,8 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 HANDOFF_READ_CORNERS = SS TT FF
 
 # clocks of each macro, periods in ps
-HANDOFF_READ_TOP_CLOCKS = clk_core 1204.7 clk_reg 5000
-HANDOFF_READ_SLICE_CLOCKS = clk_core 1204.7
+HANDOFF_READ_TOP_CLOCKS = clk_core 1137.7 clk_reg 5000
+HANDOFF_READ_SLICE_CLOCKS = clk_core 1137.7
 
 # The top's functional views hold the test inputs by case analysis, so they have no checks.
 HANDOFF_READ_TOP_UNTIMED = bist_mode scan_mode scan_en

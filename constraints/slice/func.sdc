@@ -1,7 +1,7 @@
 # qm_slice, functional mode
 
-set core_period 1204.7
-set enqueue_delay 580
+set core_period 1137.7
+set enqueue_delay 600
 set spine_delay 500
 set test_delay 500
 source [file join [file dirname [info script]] clock.sdc]

@@ -1,6 +1,6 @@
 # Clocks at full rate, shared by the func and bist modes
 
-set core_period 1204.7
+set core_period 1137.7
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 set reg_period 5000.0

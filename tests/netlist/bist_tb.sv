@@ -1,5 +1,5 @@
 // Memory BIST in the slice netlist, with the fault taken from the models' plusargs
-`timescale 1ns / 1ps
+`timescale 1ns / 100fs
 
 module bist_tb;
 
@@ -60,7 +60,7 @@ module bist_tb;
 
   initial begin
     clock = 1'b0;
-    forever #0.6 clock = ~clock;
+    forever #0.5688 clock = ~clock;
   end
 
   function automatic string spaced(string text);

@@ -1,5 +1,5 @@
 // Memory BIST of the top netlist, started and read on the register port
-`timescale 1ns / 1ps
+`timescale 1ns / 100fs
 
 module bist_top_tb;
 
@@ -116,10 +116,10 @@ module bist_top_tb;
     .scan_out     ()
   );
 
-  // Core clock at 830 MHz, register clock at 200 MHz
+  // Core clock at 879 MHz (a period of 1.1376 ns, within the faster grade), register clock at 200 MHz
   initial begin
     clk_core = 1'b0;
-    forever #0.6 clk_core = ~clk_core;
+    forever #0.5688 clk_core = ~clk_core;
   end
 
   initial begin

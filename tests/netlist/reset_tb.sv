@@ -1,5 +1,5 @@
 // Four-state reset of a gate-level netlist: control outputs known after reset, walk completes
-`timescale 1ns / 1ps
+`timescale 1ns / 100fs
 
 module reset_tb;
 
@@ -28,7 +28,7 @@ module reset_tb;
   // Core clock period
   initial begin
     clock = 1'b0;
-    forever #0.6 clock = ~clock;
+    forever #0.5688 clock = ~clock;
   end
 
   // Register port clock, asynchronous to the core clock
