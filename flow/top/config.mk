@@ -19,7 +19,7 @@ export ADDITIONAL_GDS = $(abspath $(SLICE_GDS))
 
 # corners: slow (SS, 0.63 V, 100 C) for setup, fast for hold
 export CORNER = WC
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(abspath $(SLICE_VIEWS)/qm_slice_SS.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(abspath $(SLICE_VIEWS)/qm_slice_FF.lib)

@@ -10,7 +10,7 @@ SLICE_GDS ?= build/slice/final/qm_slice.gds
 TOP_THREADS ?= 4
 
 # synthesis
-TOP_CELL_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*))
+TOP_CELL_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*))
 TOP_RTL ?= $(wildcard rtl/common/qm_pkg.sv) $(filter-out rtl/common/qm_pkg.sv, $(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv))
 TOP_NETLIST = $(TOP_BUILD)/synth/qm_top.v
 # synthesis reads the functional constraints and the files they source, and no other mode's
