@@ -40,10 +40,11 @@ puts "Scan swap: $swapped registers now SDFH"
 
 # reset bypass
 # Synthesis builds each slice row's reset mux (scan_mode ? rst_core_n : row reset flop) as
-# an OA222 whose third term, (rst_core_n | flop), is the consensus of the other two. Case
-# analysis on scan_mode cannot close that term, so the timer would see a path from the
-# rst_core_n pin to the slices in the functional modes. The term is redundant wherever the
-# first pins of the other two terms are complements, so those cells become OA22.
+# an OA222 whose third term, (rst_core_n | flop), is the consensus of the other two, or as
+# the AO222 of the same three terms ANDed. Case analysis on scan_mode cannot close that
+# term, so the timer would see a path from the rst_core_n pin to the slices in the
+# functional modes. The term is redundant wherever the first pins of the other two terms
+# are complements, so those cells become OA22 or AO22.
 proc net_of {inst pin} {
   return [[$inst findITerm $pin] getNet]
 }
@@ -60,10 +61,10 @@ proc inverted {first second} {
   return 0
 }
 
-set consensus_free [$db findMaster OA22x2_ASAP7_75t_R]
+set consensus_free [dict create OA222x2 [$db findMaster OA22x2_ASAP7_75t_R] AO222x2 [$db findMaster AO22x2_ASAP7_75t_R]]
 set rebuilt 0
 foreach inst [$block getInsts] {
-  if {![string match OA222x2_* [[$inst getMaster] getName]]} continue
+  if {![regexp {^(OA222x2|AO222x2)_} [[$inst getMaster] getName] -> kind]} continue
   set a1 [net_of $inst A1]
   set a2 [net_of $inst A2]
   set b1 [net_of $inst B1]
@@ -75,13 +76,13 @@ foreach inst [$block getInsts] {
   set output [net_of $inst Y]
   set name [$inst getName]
   odb::dbInst_destroy $inst
-  set mux [odb::dbInst_create $block $consensus_free $name]
+  set mux [odb::dbInst_create $block [dict get $consensus_free $kind] $name]
   foreach {pin net} [list A1 $a1 A2 $a2 B1 $b1 B2 $b2 Y $output] {
     [$mux findITerm $pin] connect $net
   }
   incr rebuilt
 }
-puts "Reset bypass: $rebuilt consensus muxes rebuilt as OA22"
+puts "Reset bypass: $rebuilt consensus muxes rebuilt as OA22 or AO22"
 if {$rebuilt != 4} {
   error "expected the 4 row reset muxes, rebuilt $rebuilt"
 }
