@@ -64,7 +64,12 @@ proc change_chain {row count} {
         append name _
       }
       set inst [odb::dbInst_create $block $::delay_master $name]
-      set net [odb::dbNet_create $block ${name}_net]
+      # A stage taken out in an earlier round leaves its name to a net that stays (the leaf).
+      set net_name ${name}_net
+      while {[$block findNet $net_name] ne "NULL"} {
+        append net_name _
+      }
+      set net [odb::dbNet_create $block $net_name]
       $net setSigType CLOCK
       [$last getFirstOutput] disconnect
       [$last getFirstOutput] connect $net
