@@ -2,6 +2,7 @@
 
 set core_period 1137.7
 set enqueue_delay 600
+set enqueue_early 25
 set spine_delay 500
 set test_delay 500
 source [file join [file dirname [info script]] clock.sdc]

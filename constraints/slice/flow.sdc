@@ -4,6 +4,7 @@
 # optimized at clk_core and shift paths get their hold repair. Sign-off times each mode alone.
 set core_period 1137.7
 set enqueue_delay 600
+set enqueue_early 25
 set spine_delay 500
 set test_delay 500
 source [file join [file dirname [info script]] clock.sdc]

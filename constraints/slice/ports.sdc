@@ -7,7 +7,9 @@ set outside [at_mean_arrival clk_core]
 set enqueue_inputs [get_ports {enq_valid enq_data[*]}]
 set enqueue_outputs [get_ports {enq_ready rel_valid rel_ptr[*]}]
 set_input_delay {*}$outside -max $enqueue_delay $enqueue_inputs
-set_input_delay {*}$outside -min 0 $enqueue_inputs
+# At the top an enqueue input may arrive up to $enqueue_early before the slice's own mean
+# clock arrival (Moguer-QM specification, section Port budgets), so the slice holds it.
+set_input_delay {*}$outside -min [expr {-$enqueue_early}] $enqueue_inputs
 set_output_delay {*}$outside -max $enqueue_delay $enqueue_outputs
 set_output_delay {*}$outside -min 0 $enqueue_outputs
 

@@ -2,6 +2,7 @@
 
 set core_period 10000
 set enqueue_delay 3000
+set enqueue_early 0
 set spine_delay 3000
 set test_delay 3000
 source [file join [file dirname [info script]] clock.sdc]

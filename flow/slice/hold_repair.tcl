@@ -41,6 +41,55 @@ proc scan_link_pins {} {
   return $pins
 }
 
+# Enqueue inputs: hold delay on the short branches alone
+# An enqueue input leaves its port buffer for the registers that take it as it is (the packet
+# fields and group bits) and for the long logic of the ready decision and the copy count.
+# The flow's hold repair pads the stem that both share, which delays the long paths too, in
+# the slice and, through the slice's timing view, at the top. Here each input's loads that
+# miss the hold target, and have the setup slack to spare, get a chain of delay buffers of
+# their own before the flow's repair runs; the long branches keep the port buffer alone.
+proc repair_branch_hold {pattern margin} {
+  set block [ord::get_db_block]
+  set inputs 0
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+    # the loads behind the port buffer
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+          }
+        }
+      } else {
+        lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set short {}
+    foreach pin $loads {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold < $margin && $setup > 3.0 * ($margin - $hold) + 30.0} {
+        lappend short $pin
+      }
+    }
+    if {![llength $short]} continue
+    incr inputs
+    for {set round 0} {$round < 6} {incr round} {
+      set worst [tcl::mathfunc::min {*}[lmap pin $short {get_property $pin slack_min}]]
+      if {$worst >= $margin} break
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $short -buffer_name branch_hold -net_name branch_hold
+      incr added
+      estimate_parasitics -placement
+    }
+  }
+  puts "Branch hold: $added delay buffers on the short branches of $inputs inputs matching $pattern"
+}
+
 proc repair_timing_split {} {
   foreach name {HOLD_SLACK_MARGIN SCAN_HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN} {
     if {![info exists ::env($name)]} {
@@ -52,7 +101,9 @@ proc repair_timing_split {} {
   }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
-  # First every endpoint but the chain links, to the full target.
+  # The enqueue inputs' short branches first, then every endpoint but the chain links, to the
+  # full target.
+  repair_branch_hold enq_* $::env(HOLD_SLACK_MARGIN)
   set links [scan_link_pins]
   set_false_path -hold -to $links
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
