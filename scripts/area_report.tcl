@@ -35,6 +35,7 @@ set origins {
   {timing repair buffers}               {^(rebuffer|split)\d+}
   {timing repair gate remaps}           {^remap\d+}
   {hold buffers}                        {^hold\d+}
+  {hold buffers on enqueue branches}    {^branch_hold\d+}
   {scan lockup latches}                 {^scan_lockup_}
   {tie cells at slice inputs}           {^u_slice\d+_\d+$}
   {spare cells}                         {^spare_\d+_}

@@ -60,9 +60,9 @@ if {$share > 28.0} {
   exit 1
 }
 
-# spare cells of the block and the cell count target of release 1.2
+# spare cells of the block and the cell count target of release 1.3
 set spare [expr {$copies * $spare_area($slice_report) + $spare_area($top_report)}]
 set logic_total [expr {$copies * $logic_area($slice_report) + $logic_area($top_report)}]
 puts [format "spare cells, block %.1f um2, %.2f %% of %.1f um2 of logic cells" $spare [expr {100.0 * $spare / $logic_total}] $logic_total]
-puts [format "logic cells, block %d, release target at most 220000: %s" $block_logic \
-  [expr {$block_logic <= 220000 ? "met" : "missed"}]]
+puts [format "logic cells, block %d, release target at most 225000: %s" $block_logic \
+  [expr {$block_logic <= 225000 ? "met" : "missed"}]]
