@@ -121,7 +121,8 @@ include eco/eco.mk
 .PHONY: signoff
 
 # The slice before the top, which reads its views and its whole run, then the area report, and
-# the project's own netlist, flat timing and clock checks on the routed design. The top's
+# the project's own netlist, flat timing and clock checks on the routed design; flat timing at
+# the faster grade (the constraints' 1.1377 ns) and at the specification's 1.2047 ns. The top's
 # netlist checks and flat timing are also run on damaged copies that they must refuse.
 signoff:
 	$(MAKE) signoff-slice
@@ -130,6 +131,7 @@ signoff:
 	$(MAKE) area-report
 	$(MAKE) NETLIST_DEF=$(SLICE_FINAL)/qm_slice.def netlist-checks netlist-top netlist-top-damaged
 	$(MAKE) flat-timing clock-report
+	$(MAKE) flat-timing-830
 	$(MAKE) flat-lockup-damaged flat-parasitics-damaged
 
 # ---------------------------------------------------------------- areas

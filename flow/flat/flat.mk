@@ -95,6 +95,22 @@ clock-report: $(foreach corner,$(FLAT_CLOCK_CORNERS),$(FLAT_BUILD)/$(FLAT_CLOCK_
 	tclsh flow/flat/clock_report.tcl $(FLAT_BUILD) $(FLAT_CLOCK_MODE) "$(FLAT_CLOCK_CORNERS)" \
 	  $(FLAT_INSERTION_LIMIT) $(FLAT_SKEW_LIMIT)
 
+# The specification's grade on the same layouts: every mode timed again with the top's
+# constraints copied and clk_core at 1204.7 ps (830.08 MHz). The copy must hold that period,
+# or the target stops.
+FLAT_GRADE_PERIOD ?= 1204.7
+FLAT_GRADE_BUILD ?= $(FLAT_BUILD)_830
+.PHONY: flat-timing-830
+flat-timing-830:
+	rm -rf $(FLAT_GRADE_BUILD)/sdc && mkdir -p $(FLAT_GRADE_BUILD)/sdc
+	for file in constraints/top/*.sdc; do \
+	  sed -e 's|^set core_period .*|set core_period $(FLAT_GRADE_PERIOD)|' \
+	      -e 's|constraints/top/|$(FLAT_GRADE_BUILD)/sdc/|' $$file > $(FLAT_GRADE_BUILD)/sdc/$$(basename $$file); \
+	done
+	@grep -qx 'set core_period $(FLAT_GRADE_PERIOD)' $(FLAT_GRADE_BUILD)/sdc/clocks.sdc \
+	  || { echo "flat-timing-830: the copied constraints do not set clk_core to $(FLAT_GRADE_PERIOD) ps"; exit 1; }
+	$(MAKE) FLAT_BUILD=$(FLAT_GRADE_BUILD) FLAT_SDC_DIR=$(FLAT_GRADE_BUILD)/sdc flat-timing
+
 # A damaged copy of the top netlist, whose first chain crosses from clk_core to clk_reg
 # without its lockup latch (the latch made a buffer), timed in shift mode at each corner.
 # The target fails unless each session finds a hold violation that ends at a scan input.
