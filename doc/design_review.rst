@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read, P1 to P7 from the work on the cells that the layout adds (release 1.1), E1 to E5 from a reading of release 1.2's plan (spare cells and a metal-only ECO) against the requirements and the release 1.1 records, and E6 to E11 from the work on release 1.2. No requirement was eased.
+Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read, P1 to P7 from the work on the cells that the layout adds (release 1.1), E1 to E5 from a reading of release 1.2's plan (spare cells and a metal-only ECO) against the requirements and the release 1.1 records, E6 to E11 from the work on release 1.2, G1 to G5 from a reading of release 1.3's plan (an 878.91 MHz grade in new base layers, with release 1.2's change in the RTL) against the requirements and the release 1.2 records, and G6 onwards from the work on release 1.3. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,28 @@ Each row is a fault that a review found by working a concrete case through the d
      - The first ECO wiring missed setup by 80 ps: a decode of seven x1 gates on spares 15 to 30 um apart, behind the address ports' 500 ps budget.
      - The decode is shallower (five levels from the address decode), and the gates of the paths with the least slack come first in the change list, so they take the nearest spares.
      - slack check of the slice ECO run (runs/27)
+   * - G1
+     - serious
+     - Applying release 1.2's patches to the RTL and bench while CI still runs the ECO's targets makes the build apply them again to a patched copy, which undoes them silently or fails; and with the new bench locked, CI fails until the bench matches it.
+     - The fold of both patches and the removal of the ECO's targets, configurations and design files from the build and CI land in one commit, first. The ECO step keeps its rules, which take a change list and patches by name, and refuses a patch that was applied already.
+     - CI's lock, design and bench checks on the folded sources (runs/29)
+   * - G2
+     - serious
+     - A slice power target of 70 mW takes the top's static drop to about 2.08% against its 2% share, and a top run that still counts 62.7 mW a slice would pass falsely.
+     - The target is 66 mW, the top's power configuration counts each slice at its new measured power rounded up, and the grid is strengthened only on a drop report's reason.
+     - the top's whole run's drop figure with the new slice power (runs/29)
+   * - G3
+     - serious
+     - Useful skew cannot mend the enqueue ready path, since that register launches an output port and its clock is held near the mean arrival.
+     - The path class is planned as an RTL or placement fix.
+     - flat timing at the new period and the sign-off's clock check (runs/29)
+   * - G4
+     - serious
+     - The release run compares its main figures with ``runs/signoff.csv``, which holds release 1.2's period and slack, so a clean release run fails its record check.
+     - The final work build's whole runs are recorded first.
+     - the release run's record check (runs/30)
+   * - G5
+     - minor
+     - A utilization ceiling of one point above 53.6% would let the slice drift from the specification's 53%.
+     - The ceiling is 53.4% without tap cells, the figure that rounds to 53%.
+     - the area report (runs/29)

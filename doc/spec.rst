@@ -61,7 +61,7 @@ The top is a tall rectangle of 258.5 um by 628.8 um. The slices stand in four ro
 Clocks and modes
 ----------------
 
-``clk_core`` runs at 830.08 MHz (period 1204.7 ps). It is the 106.25 Gb/s fabric SerDes rate over a 128-bit word, which keeps the block in step with the pipes and cell builders. ``clk_reg`` runs at 200 MHz and is asynchronous to ``clk_core``. Setup is closed at SS, 0.63 V and 100 C, and hold at FF. The setup uncertainty is 36 ps and the hold uncertainty 8 ps, so a ``clk_core`` path has 1168.7 ps.
+``clk_core`` runs at 830.08 MHz (period 1204.7 ps), the specification's grade. It is the 106.25 Gb/s fabric SerDes rate over a 128-bit word, which keeps the block in step with the pipes and cell builders. From release 1.3 the layouts are closed at a faster grade for 112.5 Gb/s links over the same word, 878.91 MHz, with a period of 1137.7 ps (1.13778 ns rounded down, so that the grade is met); the same layouts serve the 830.08 MHz grade. ``clk_reg`` runs at 200 MHz and is asynchronous to ``clk_core``. Setup is closed at SS, 0.63 V and 100 C, and hold at FF. The setup uncertainty is 36 ps and the hold uncertainty 8 ps, so a ``clk_core`` path has 1101.7 ps at the faster grade and 1168.7 ps at the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +71,11 @@ Clocks and modes
      - ``clk_reg``
      - use
    * - func
-     - 830.08 MHz
+     - 878.91 MHz (830.08 MHz grade)
      - 200 MHz
      - traffic
    * - bist
-     - 830.08 MHz
+     - 878.91 MHz (830.08 MHz grade)
      - 200 MHz
      - memory BIST, started and read through the register port
    * - shift
@@ -362,6 +362,8 @@ Layout repairs hold at FF against its estimate of the wires, and sign-off reads 
 
 The links' target is their largest loss near the target plus what flat timing costs inside a block. A repair leaves a link at its target or about one hold buffer above it, so a link counts as near when its estimated slack is under 30 ps. On the routed slice of release 1.1 (runs/26) the near links lose at most 5.5 ps, and 99% of all 4,832 links lose under 4.1 ps. The few that lose more, up to 12.6 ps, have long wires and start from 30 ps or more. Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and we take 6 ps. That gives 11.5 ps, which rounds up to 12 ps, and we keep 14 ps because an earlier layout's near links lost up to 7.0 ps. The data inputs keep 25 ps because the pipe inputs set the hold window of flat timing (runs/20), and their own loss near the target reaches 8.7 ps.
 
+From release 1.3 the enqueue inputs' hold delay stands on the short branches alone. An enqueue input leaves its port buffer both for the registers that take it as it is (the packet fields and group bits) and for the long logic of the ready decision and the copy count. The flow's repair padded the stem that both share, with 47 ps in the slice and 42 ps at the top on release 1.2's worst enqueue input, which delayed the long paths too. Each input's loads that miss the 25 ps target now get delay buffers of their own before the flow's repair runs, and the slice holds 25 ps of early arrival on its enqueue inputs (section Port budgets), so that the top needs no hold buffer on them.
+
 ``make hold-loss-slice`` reads the hold slack of every scan and data input twice, on the repair's estimate and on the sign-off extraction. It fails if the links' target is under their near loss plus 6 ps, or if any scan input ends under 6 ps once extracted. On the layout built with a 13 ps target it failed, because a near link had lost 7.0 ps (runs/25).
 
 Spare cells
@@ -394,34 +396,41 @@ The islands are placed after global placement and legalized with the other cells
 Port budgets
 ~~~~~~~~~~~~
 
-The top's budgets are those of its neighbours. The inside figure is what is left of the period after the outside budget and the 36 ps uncertainty.
+The top's budgets are those of its neighbours, and stay in nanoseconds at either grade, since the ingress pipes, the scheduler and the cell builders take the same time at either clock. The inside figure is what is left of the period after the outside budget and the 36 ps uncertainty, at the faster grade's 1.1377 ns and at the specification's 1.2047 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - top ports
      - outside (ps)
-     - inside (ps)
+     - inside at 1.1377 ns (ps)
+     - inside at 1.2047 ns (ps)
    * - enqueue and release (abutting pipes)
      - 540
+     - 562
      - 629
    * - grants and credits (distant scheduler)
      - 660
+     - 442
      - 509
    * - descriptor lanes (abutting cell builders)
      - 480
+     - 622
      - 689
    * - register port, against ``clk_reg``
      - 2,000
      - 2,964
-   * - test and status pins, func and bist (50%)
-     - 602
+     - 2,964
+   * - test and status pins, func and bist (50% of the period)
+     - 569 (602 at 1.2047 ns)
+     - 533
      - 567
    * - every pin in shift (10 ns)
      - 3,000
      - 6,964
+     - 6,964
 
-The slice budgets follow from these. The enqueue and release pins of a slice abut the top's own pins, so the slice keeps the top's 540 ps and adds about 40 ps for the top's buffer and wire. The other slice pins connect to a spine register across up to 550 um of spine wire.
+The slice budgets follow from these, and from what the top adds between its pins and the slice's. The enqueue and release pins of a slice abut the top's own pins, so the slice keeps the top's 540 ps and adds the top's port buffer, its wire, and the top's later mean clock arrival. Release 1.2's routed top spent 39 ps in the port buffer of its worst enqueue input, and its mean arrival at the registers was 16 ps later than the slices' own (the slice's clock pin plus the slice's mean insertion), so the slice budget is 600 ps (540, 40 for the buffer and 20 for the wire and the later mean). Release 1.2 gave 40 ps in all (580), which the top exceeded by 37 ps with a hold buffer on that input behind its port buffer. For hold, the slice's enqueue inputs take a minimum input delay of -25 ps: at FF the top's mean arrival and port buffer put an enqueue input at the slice's pin within a few ps of the slice's hold window, which release 1.2's top met with that hold buffer, and the slice now holds those 25 ps inside, on the loads that need them (section Hold repair targets). The other slice pins connect to a spine register across up to 550 um of spine wire, which takes the same time at either clock.
 
 .. list-table::
    :header-rows: 1
@@ -429,15 +438,15 @@ The slice budgets follow from these. The enqueue and release pins of a slice abu
    * - slice ports
      - outside (ps)
      - made up of
-     - inside (ps)
+     - inside at 1.1377 ns (ps)
    * - ``enq_*``, ``rel_*``
-     - 580
-     - 540 at the top pin, 40 top buffer and wire
-     - 589
+     - 600
+     - 540 at the top pin, 40 top port buffer, 20 top wire and later mean arrival
+     - 502
    * - grants, credit, descriptor, register bus, BIST, reset
      - 500
      - 60 spine flop clock-to-output, 400 repeated wire at SS, 40 decode
-     - 669
+     - 602
    * - scan, in shift
      - 3,000
      - the top's figure

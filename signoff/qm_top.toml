@@ -92,9 +92,9 @@ reason = "lockup latches where the top's first scan chain passes between clk_cor
 # and a bump every 50.4 um up the die, VSS 5.4 um beside VDD and 25.2 um above. A bump
 # feeds the M9 strap of its rail under it along its whole 16 um, at eight points 2 um apart.
 [power]
-# Each slice draws 62.7 mW in its own run of the workload (62.64 mW in record 27, rounded up),
-# 55.5 mW of it in its memories (their views' power and 2.5 mW each on top).
-macro_mw.qm_slice = 62.7
+# Each slice draws 64.9 mW in its own run of the workload at 1.1377 ns (64.825 mW in record 29,
+# rounded up), 57.3 mW of it in its memories (their views' power and 2.5 mW each on top).
+macro_mw.qm_slice = 64.9
 sources.VDD = [
   ["M9", 11.34, 18.2], ["M9", 11.34, 20.2], ["M9", 11.34, 22.2], ["M9", 11.34, 24.2], ["M9", 11.34, 26.2], ["M9", 11.34, 28.2], ["M9", 11.34, 30.2], ["M9", 11.34, 32.2],
   ["M9", 54.54, 18.2], ["M9", 54.54, 20.2], ["M9", 54.54, 22.2], ["M9", 54.54, 24.2], ["M9", 54.54, 26.2], ["M9", 54.54, 28.2], ["M9", 54.54, 30.2], ["M9", 54.54, 32.2],
