@@ -14,7 +14,7 @@ Clocks and resets
      - description
    * - ``clk_core``
      - in
-     - core clock, 830.08 MHz (period 1204.7 ps) in modes func and bist, 100 MHz in shift
+     - core clock, up to 878.91 MHz (period 1137.7 ps, the faster grade that the layouts are closed at from release 1.3) or at the specification's 830.08 MHz (period 1204.7 ps) in modes func and bist, 100 MHz in shift
    * - ``rst_core_n``
      - in
      - core reset, active low, asynchronous at the pin

@@ -283,7 +283,7 @@ Scan flip-flops replace every flop after the floorplan, and the chains are stitc
 Throughput
 ----------
 
-A slice takes one enqueue copy and one dequeue per slot, 830.08 / 2 = 415 M/s of each. The requirement is 200 Gb/s of minimum-size Ethernet per pipe, plus one copy in three.
+A slice takes one enqueue copy and one dequeue per slot, 830.08 / 2 = 415 M/s of each at the specification's grade, and 878.91 / 2 = 439 M/s at the faster grade. The requirement is 200 Gb/s of minimum-size Ethernet per pipe, plus one copy in three.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +299,7 @@ A slice takes one enqueue copy and one dequeue per slot, 830.08 / 2 = 415 M/s of
    * - packet rate of a slice, 415 / (4/3)
      - 311 M/s, at least 298
 
-Four grant lanes at 830 MHz carry 3,320 M/s, which is one grant per slot for each of the eight slices. A credit spends about six cycles in its loop, so four credits allow about 0.67 grants per cycle against the 0.5 that one dequeue per slot needs (review R6).
+Four grant lanes at 830 MHz carry 3,320 M/s (3,516 M/s at 878.91 MHz), which is one grant per slot for each of the eight slices. A credit spends about six cycles in its loop, so four credits allow about 0.67 grants per cycle against the 0.5 that one dequeue per slot needs (review R6).
 
 Sizes and margins
 -----------------
@@ -358,9 +358,9 @@ Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells of t
 Hold repair targets
 ~~~~~~~~~~~~~~~~~~~
 
-Layout repairs hold at FF against its estimate of the wires, and sign-off reads the extracted layout, so each repair target must cover what a path loses between the two. We repair every endpoint of the slice to 25 ps, except the scan inputs that another scan flop feeds (the chain links), which get 14 ps. The eight chain heads, fed from ``scan_in`` over long wires, keep 25 ps. The top repairs all of its endpoints to 15 ps, as in release 1.0.
+Layout repairs hold at FF against its estimate of the wires, and sign-off reads the extracted layout, so each repair target must cover what a path loses between the two. We repair every endpoint of the slice to 25 ps, except the scan inputs that another scan flop feeds (the chain links), which get 16 ps (14 ps up to release 1.2). The eight chain heads, fed from ``scan_in`` over long wires, keep 25 ps. The top repairs all of its endpoints to 15 ps, as in release 1.0.
 
-The links' target is their largest loss near the target plus what flat timing costs inside a block. A repair leaves a link at its target or about one hold buffer above it, so a link counts as near when its estimated slack is under 30 ps. On the routed slice of release 1.1 (runs/26) the near links lose at most 5.5 ps, and 99% of all 4,832 links lose under 4.1 ps. The few that lose more, up to 12.6 ps, have long wires and start from 30 ps or more. Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and we take 6 ps. That gives 11.5 ps, which rounds up to 12 ps, and we keep 14 ps because an earlier layout's near links lost up to 7.0 ps. The data inputs keep 25 ps because the pipe inputs set the hold window of flat timing (runs/20), and their own loss near the target reaches 8.7 ps.
+The links' target is their largest loss near the target plus what flat timing costs inside a block. A repair leaves a link at its target or about one hold buffer above it, so a link counts as near when its estimated slack is under 30 ps. On the routed slice of release 1.1 (runs/26) the near links lose at most 5.5 ps, and 99% of all 4,832 links lose under 4.1 ps. The few that lose more, up to 12.6 ps, have long wires and start from 30 ps or more. Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and we take 6 ps. That gives 11.5 ps, which rounds up to 12 ps, and we keep 14 ps because an earlier layout's near links lost up to 7.0 ps. The data inputs keep 25 ps because the pipe inputs set the hold window of flat timing (runs/20), and their own loss near the target reaches 8.7 ps. On the first routed slice of release 1.3, built with 14 ps, the near links lost up to 9.2 ps, and with 6 ps for flat timing the target became 16 ps; on the slice built with 16 ps they lose up to 9.5 ps, which still needs 16 ps (runs/29).
 
 From release 1.3 the enqueue inputs' hold delay stands on the short branches alone. An enqueue input leaves its port buffer both for the registers that take it as it is (the packet fields and group bits) and for the long logic of the ready decision and the copy count. The flow's repair padded the stem that both share, with 47 ps in the slice and 42 ps at the top on release 1.2's worst enqueue input, which delayed the long paths too. Each input's loads that miss the 25 ps target now get delay buffers of their own before the flow's repair runs, and the slice holds 25 ps of early arrival on its enqueue inputs (section Port budgets), so that the top needs no hold buffer on them.
 
