@@ -96,19 +96,28 @@ clock-report: $(foreach corner,$(FLAT_CLOCK_CORNERS),$(FLAT_BUILD)/$(FLAT_CLOCK_
 	  $(FLAT_INSERTION_LIMIT) $(FLAT_SKEW_LIMIT)
 
 # The specification's grade on the same layouts: every mode timed again with the top's
-# constraints copied and clk_core at 1204.7 ps (830.08 MHz). The copy must hold that period,
-# or the target stops.
+# constraints copied and clk_core at 1204.7 ps (830.08 MHz) where it is the functional and
+# BIST clock, in clocks.sdc alone; shift keeps its own 100 MHz. The copy must hold that
+# period in clocks.sdc and every other file's own period unchanged, or the target stops.
 FLAT_GRADE_PERIOD ?= 1204.7
 FLAT_GRADE_BUILD ?= $(FLAT_BUILD)_830
+# the files whose period line is replaced
+FLAT_GRADE_FILES ?= clocks.sdc
 .PHONY: flat-timing-830
 flat-timing-830:
 	rm -rf $(FLAT_GRADE_BUILD)/sdc && mkdir -p $(FLAT_GRADE_BUILD)/sdc
 	for file in constraints/top/*.sdc; do \
-	  sed -e 's|^set core_period .*|set core_period $(FLAT_GRADE_PERIOD)|' \
-	      -e 's|constraints/top/|$(FLAT_GRADE_BUILD)/sdc/|' $$file > $(FLAT_GRADE_BUILD)/sdc/$$(basename $$file); \
+	  name=$$(basename $$file); period='s|^set core_period .*|set core_period $(FLAT_GRADE_PERIOD)|'; \
+	  case " $(FLAT_GRADE_FILES) " in *" $$name "*) ;; *) period='';; esac; \
+	  sed -e "$$period" -e 's|constraints/top/|$(FLAT_GRADE_BUILD)/sdc/|' $$file > $(FLAT_GRADE_BUILD)/sdc/$$name; \
 	done
 	@grep -qx 'set core_period $(FLAT_GRADE_PERIOD)' $(FLAT_GRADE_BUILD)/sdc/clocks.sdc \
 	  || { echo "flat-timing-830: the copied constraints do not set clk_core to $(FLAT_GRADE_PERIOD) ps"; exit 1; }
+	@for file in constraints/top/*.sdc; do \
+	  name=$$(basename $$file); [ $$name = clocks.sdc ] && continue; \
+	  [ "$$(grep '^set core_period' $$file)" = "$$(grep '^set core_period' $(FLAT_GRADE_BUILD)/sdc/$$name)" ] \
+	    || { echo "flat-timing-830: $$name must keep its own clk_core period"; exit 1; }; \
+	done
 	$(MAKE) FLAT_BUILD=$(FLAT_GRADE_BUILD) FLAT_SDC_DIR=$(FLAT_GRADE_BUILD)/sdc flat-timing
 
 # A damaged copy of the top netlist, whose first chain crosses from clk_core to clk_reg
