@@ -227,3 +227,38 @@ Each row is a fault that a review found by working a concrete case through the d
      - A utilization ceiling of one point above 53.6% would let the slice drift from the specification's 53%.
      - The ceiling is 53.4% without tap cells, the figure that rounds to 53%.
      - the area report (runs/29)
+   * - G6
+     - serious
+     - Release 1.2's hold repair padded each enqueue input's shared stem, 47 ps in the slice and 42 ps at the top on ``s3_enq_data[48]``, so the long ready and copy-count paths from the same input carried the delay too. Release 1.2's slice timed at the faster grade's constraints missed its enqueue paths by 2.2 ps, and its top's pipe inputs by 35.8 ps.
+     - Each enqueue input's loads that miss the hold target get delay buffers of their own, on the short branches alone, before the flow's repair runs, and the slice holds 25 ps of early arrival on its enqueue inputs, so the top needs no hold buffer on them.
+     - the slice's and top's whole runs and flat timing at both periods, and the path classes of runs/29
+   * - G7
+     - serious
+     - The slice's enqueue and release budget of 580 ps left 40 ps for the top between its pin and the slice's, and release 1.2's top spent 39 ps in the port buffer of its worst enqueue input, 42 ps in a hold buffer behind it, and had its mean clock arrival 16 ps later than the slices'.
+     - The slice budget is 600 ps (540 outside the top, 40 for the top's port buffer, 20 for the wire and the later mean arrival), and the top's hold buffer is gone (G6).
+     - flat timing at both periods (runs/29)
+   * - G8
+     - minor
+     - With SLVT allowed at the top, synthesis mapped one of the four row reset muxes as AO222, which the netlist edit that takes out the mux's consensus term did not know, and the top's floorplan stopped.
+     - The netlist edit also takes the term out of an AO222.
+     - the top's floorplan and the top's whole run (runs/29)
+   * - G9
+     - minor
+     - A spine leaf stage of the top's clock tree, added back after one was taken out, was given the taken-out stage's net name, which stayed on the leaf net, and the tree step stopped.
+     - The added stage gets a net name of its own.
+     - the top's clock tree step and the clock report (runs/29)
+   * - G10
+     - serious
+     - On the first slice of release 1.3, built with the chain links' 14 ps target, ``make hold-loss-slice`` failed: the near links lost up to 9.2 ps, which with flat timing's 6 ps needs 16 ps.
+     - The links' target is 16 ps (specification, section Hold repair targets).
+     - ``make hold-loss-slice`` on the final slice (runs/29)
+   * - G11
+     - serious
+     - ``make flat-timing-830`` copied the top's constraints with every ``set core_period`` line replaced, so shift's own 100 MHz became 1204.7 ps and every shift path failed (-2,937 ps). A copy that missed the period line would instead have timed the faster grade again under the slower grade's name.
+     - The period is replaced in ``clocks.sdc`` alone, and the target stops unless the copy of ``clocks.sdc`` holds ``set core_period 1204.7`` and every other copied file keeps its own period.
+     - ``make flat-timing-830`` on the 1.3 layouts, and both guards seen to refuse a bad copy (runs/29)
+   * - G12
+     - minor
+     - Flat timing holds the drivers without parasitics to a list by instance name, and the slice's new synthesis named other unused full-adder carries: make signoff's flat timing failed in every session.
+     - The list names the new four, each seen to drive a net with no load; flat timing still refuses any other driver without parasitics and any listed one that has them.
+     - ``make flat-timing`` and ``make flat-parasitics-damaged`` (runs/29)

@@ -1,7 +1,7 @@
 Moguer-QM integration
 =====================
 
-The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. Release 1.2 is the design handed off: the base layout with spare cells and the slice's metal-only engineering change on them (below). The figures here come from the release run of release 1.2 (runs/28), which built the base and the ECO of both levels from a clean checkout and signed off all four, and gave the same figures as the work build of runs/27.
+The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. Release 1.3 is the design handed off: new base layers of both levels, closed with ``clk_core`` at 878.91 MHz (period 1.1377 ns), in release 1.2's outlines, macro placement, pins and power grid, with spare cells, and with release 1.2's register change in the RTL. The same layouts serve the specification's 830.08 MHz grade, and flat timing is run at both periods. The figures here come from the final work build of release 1.3 (runs/29), which built both levels from an empty build folder and signed them off.
 
 Views
 -----
@@ -48,7 +48,7 @@ The block is a tall rectangle of 258.5 um by 628.8 um. Each ingress pipe abuts t
 Clocks and resets
 -----------------
 
-``clk_core`` must come from the same source as the pipes and the cell builders, at 830.08 MHz. ``clk_reg`` is 200 MHz and may be asynchronous to it. In shift mode both clocks run at 100 MHz and in phase, their edges at the pins within 2 ns of each other; the shift constraints time the paths between them with that tolerance. ``rst_core_n`` and ``rst_reg_n`` are active low and are synchronized inside the block, so each must be held low for at least two edges of its own clock while that clock runs.
+``clk_core`` must come from the same source as the pipes and the cell builders, at up to 878.91 MHz (a period of at least 1.1377 ns), the grade that the layouts are closed at, or at the specification's 830.08 MHz (1.2047 ns). The hand-off's SDC files hold 1.1377 ns; for the 830.08 MHz grade the chip's constraints set the longer period, and every port budget stays in nanoseconds. ``clk_reg`` is 200 MHz and may be asynchronous to it. In shift mode both clocks run at 100 MHz and in phase, their edges at the pins within 2 ns of each other; the shift constraints time the paths between them with that tolerance. ``rst_core_n`` and ``rst_reg_n`` are active low and are synchronized inside the block, so each must be held low for at least two edges of its own clock while that clock runs.
 
 The reset sequence for functional use is the following.
 
@@ -60,10 +60,47 @@ The reset sequence for functional use is the following.
 
 The scheduler must take its credits to zero whenever it asserts ``rst_core_n``, because a core reset discards the grant queues.
 
+Top budgets
+-----------
+
+The block's port budgets are the requirements', counted from the mean clock arrival at the block's registers, and stay in picoseconds at either grade. The inside share is the period less the outside share and the 36 ps of setup uncertainty.
+
+.. list-table:: Top port budgets (ps)
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - inside at 1,137.7
+     - inside at 1,204.7
+   * - enqueue and release (``s*_enq_*``, ``s*_rel_*``), abutting pipes
+     - 540
+     - 561.7
+     - 628.7
+   * - grants and credits (``gnt*``), distant scheduler
+     - 660
+     - 441.7
+     - 508.7
+   * - descriptor lanes (``deq*``), abutting cell builders
+     - 480
+     - 621.7
+     - 688.7
+   * - register port, against ``clk_reg`` (5,000)
+     - 2,000
+     - 2,964
+     - 2,964
+   * - test and status pins, func and bist: half the period
+     - 568.9 (602.4 at 1,204.7)
+     - 532.9
+     - 566.4
+   * - every pin in shift (10,000)
+     - 3,000
+     - 6,964
+     - 6,964
+
 Slice budgets
 -------------
 
-Each slice is timed alone against port budgets, counted from the mean clock arrival at its registers. The outside share is the input or output delay that the slice's constraints set on the port, and the inside share is the rest of the period, from which the slice's own paths also lose the 36 ps of setup uncertainty and the derates. The minimum delay outside is 0 on every port, so each port's hold is met inside the slice alone.
+Each slice is timed alone against port budgets, counted from the mean clock arrival at its registers. The outside share is the input or output delay that the slice's constraints set on the port, and the inside share is the rest of the period, from which the slice's own paths also lose the 36 ps of setup uncertainty and the derates. The outside shares are in picoseconds and are the same at both grades; the inside share is given at the faster grade's 1,137.7 ps, at the specification's 1,204.7 ps, and in shift (10,000 ps). The minimum delay outside is 0 on every port but the enqueue inputs (``enq_valid``, ``enq_data``), which take -25 ps: the slice holds those inputs 25 ps before its own mean arrival, on the loads that need it, so that the top's port buffer alone meets their hold (Moguer-QM specification, sections Port budgets and Hold repair targets). Each port's hold is met inside the slice alone.
 
 .. list-table:: Slice port budgets (ps)
    :header-rows: 1
@@ -71,64 +108,78 @@ Each slice is timed alone against port budgets, counted from the mean clock arri
    * - port group
      - ports
      - func and bist, outside
-     - func and bist, inside
+     - inside at 1,137.7
+     - inside at 1,204.7
      - shift, outside
      - shift, inside
    * - enqueue and release
      - ``enq_valid``, ``enq_data``, ``enq_ready``, ``rel_valid``, ``rel_ptr``
-     - 580
-     - 624.7
+     - 600
+     - 537.7
+     - 604.7
      - 3,000
      - 7,000
    * - grants and descriptor lanes
      - ``gnt_valid``, ``gnt_queue``, ``gnt_credit``, ``deq_valid``, ``deq_desc``
      - 500
+     - 637.7
      - 704.7
      - 3,000
      - 7,000
    * - register bus
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - 500
+     - 637.7
      - 704.7
      - 3,000
      - 7,000
    * - reset, slice number and status
      - ``rst_n``, ``slice_id``, ``slot_phase``, ``init_done``
      - 500
+     - 637.7
      - 704.7
      - 3,000
      - 7,000
    * - BIST and scan
      - ``bist_mode``, ``bist_start``, ``scan_mode``, ``scan_en``, ``scan_in``, ``bist_done``, ``bist_fail``, ``scan_out``
      - 500
+     - 637.7
      - 704.7
      - 3,000
      - 7,000
 
-The period is 1,204.7 ps in func and bist and 10,000 ps in shift. The enqueue and release ports face the ingress pipe, which has 540 ps outside the top, so the slice's 580 ps leaves 40 ps for the top's port buffer and the wire to the slice edge. Every other slice port faces a spine register or a spine port buffer. Flat timing across both levels (below) checks the budgets' sum, since it times every such path whole.
+The enqueue and release ports face the ingress pipe, which has 540 ps outside the top, so the slice's 600 ps leaves 40 ps for the top's port buffer and 20 ps for the wire to the slice edge and the top's later mean clock arrival (release 1.2 gave 580 ps). Every other slice port faces a spine register or a spine port buffer. Flat timing across both levels (below) checks the budgets' sum, since it times every such path whole.
 
 Timing across both levels
 -------------------------
 
-``make flat-timing`` times the top with all eight slice netlists and the parasitics of both levels in one session per mode and corner. Worst slack in ps, on the ECO'd design:
+``make flat-timing`` times the top with all eight slice netlists and the parasitics of both levels in one session per mode and corner, with the project's constraints at 1.1377 ns; ``make flat-timing-830`` times the same layouts again with the top's constraints copied at 1.2047 ns in func and bist (shift keeps its 100 MHz). Worst slack in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - mode
-     - setup at SS
-     - hold at FF
+     - setup at SS, 1.1377 ns
+     - hold at FF, 1.1377 ns
+     - setup at SS, 1.2047 ns
+     - hold at FF, 1.2047 ns
    * - func
-     - +30.8
-     - +11.0
+     - +42.6
+     - +11.4
+     - +109.6
+     - +11.4
    * - bist
-     - +46.6
-     - +11.0
+     - +42.6
+     - +11.4
+     - +109.6
+     - +11.4
    * - shift
-     - +2,474.8
-     - +11.0
+     - +2,468.5
+     - +11.4
+     - +2,468.5
+     - +11.4
 
-The worst setup path enters at ``s5_enq_data`` and ends at a slice's enqueue ready register. The worst hold path lies inside a slice, from the grant queue into the admission tables' profile table, and the worst from a port runs from an enqueue port into a slice (+15.6 ps). ``make clock-report`` gives the insertion of ``clk_core`` at SS as 411.0 to 437.1 ps over every flop and SRAM clock pin of both levels, with 26.1 ps of skew and 468.3 ps as the latest late arrival. Every path through an SRAM uses its typical view with a 10% derate, so its slack at SS and FF is an estimate.
+The worst setup path lies inside a slice, in the descriptor free list's group search (``u_desc_free.group_any`` to ``u_desc_free.ready_index``), and the worst from a port enters at ``s7_enq_data[43]`` (+50.8 ps at 1.1377 ns). The worst hold path runs from the register port's ``reg_addr[14]`` into the spine's port register, and the worst into a slice from an enqueue port (+20.3 ps). ``make clock-report`` gives the insertion of ``clk_core`` at SS as 421.4 to 454.6 ps over every flop and SRAM clock pin of both levels, with 33.2 ps of skew and 486.8 ps as the latest late arrival. Every path through an SRAM uses its typical view with a 10% derate, so its slack at SS and FF is an estimate.
 
 BIST
 ----
@@ -136,7 +187,7 @@ BIST
 1. Hold the functional ports idle and raise ``bist_mode``. It may be high from power-up.
 2. Assert and release both resets. The walk waits while ``bist_mode`` is high, but register accesses complete.
 3. Write 1 to bit 0 of BIST_CTRL (spine address 0x003).
-4. Wait for ``bist_done``. The run measured on the routed netlist took 3,066 cycles of ``clk_core`` (3.7 us) from the write's acknowledge. ``bist_fail`` is valid with it.
+4. Wait for ``bist_done``. The run measured on the routed netlist took 3,065 cycles of ``clk_core`` from the write's acknowledge, 3.5 us at 878.91 MHz and 3.7 us at 830.08 MHz. ``bist_fail`` is valid with it.
 5. On a failure, read BIST_STATUS (0x004) for the failing slices and BIST_RESULT (0x400 + m in the slice's space) for the failing memory and its first failing address.
 6. Assert ``rst_core_n``, release it and lower ``bist_mode``. The walk then runs and the block is ready for traffic.
 
@@ -145,7 +196,7 @@ Test
 
 The test pins, the chains and the BIST registers are listed in the pin map, ``qm_top_pin_map.rst`` in the top's hand-off folder. It is written by ``make pin-map`` from the routed top's DEF and netlist, and gives every test pin's direction, edge, layer and position, every chain's pins, length, clocks and lockup latches, the constant pins and clocks of each test mode, and the BIST run length. It refuses to be written when the DEF, the netlist and the chain tracer disagree.
 
-``scan_mode`` is held high for the whole scan test. It keeps the clock gates open and passes the reset pins straight to the logic, so both resets must be held high (inactive) while shifting. ``bist_mode`` stays low. Both clocks run at 100 MHz from one source, their rising edges within 2 ns of each other at the pins. With ``scan_en`` high, each clock edge moves every chain by one flop. The slice chains have 610 flops and the top chains 139, spare flops included, so 610 shift cycles fill or empty all 68 chains at once. Every chain inverts between ``scan_in`` and ``scan_out``, since the scan flops have an inverting output. Chain 64 passes from ``clk_core`` to ``clk_reg`` and back through two lockup latches. The block has been simulated in shift only: no capture cycle and no ATPG pattern set was run.
+``scan_mode`` is held high for the whole scan test. It keeps the clock gates open and passes the reset pins straight to the logic, so both resets must be held high (inactive) while shifting. ``bist_mode`` stays low. Both clocks run at 100 MHz from one source, their rising edges within 2 ns of each other at the pins. With ``scan_en`` high, each clock edge moves every chain by one flop. Each slice has one chain of 611 flops and seven of 610, and the top chains have 139, spare flops included, so 611 shift cycles fill or empty all 68 chains at once. Every chain inverts between ``scan_in`` and ``scan_out``, since the scan flops have an inverting output. Chain 64 passes from ``clk_core`` to ``clk_reg`` and back through two lockup latches. The block has been simulated in shift only: no capture cycle and no ATPG pattern set was run.
 
 .. list-table::
    :header-rows: 1
@@ -170,22 +221,22 @@ The block's grid is an M8 and M9 mesh that drops through M7 to the M6 straps of 
    * - figure
      - slice
      - top
-   * - power on the workload, TT (estimate)
-     - 62.64 mW, 55.46 mW of it in the ten SRAMs
-     - 504.5 mW, 501.6 mW of it in the eight slices
+   * - power on the workload at 1.1377 ns, TT (estimate)
+     - 64.82 mW, 57.15 mW of it in the ten SRAMs
+     - 522.33 mW, 519.2 mW of it in the eight slices
    * - static drop, VDD (estimate)
-     - 0.51% of the 1% share
-     - 1.77% of the 2% share
+     - 0.53% of the 1% share
+     - 1.84% of the 2% share
    * - static drop, VSS (estimate)
-     - 0.57% of the 1% share
-     - 1.86% of the 2% share
+     - 0.56% of the 1% share
+     - 1.93% of the 2% share
 
-The power comes from the ECO's sign-off runs, on the activity of the testbench's workload run. The SRAMs have no power view of their own beyond the typical one, and each is given 2.5 mW on top of it, so both the power and the drop that follows from it are estimates. The top's run counts each slice copy at 62.7 mW, its own figure rounded up. The worst drops add to 2.43% on VSS.
+The power comes from the whole sign-off runs, on the activity of the testbench's workload run at the faster grade's clock. The SRAMs have no power view of their own beyond the typical one, and each is given 2.5 mW on top of it, so both the power and the drop that follows from it are estimates. The top's run counts each slice copy at 64.9 mW, its own figure rounded up, so the top's own cells draw about 3.1 mW. The worst drops add to 2.49% on VSS. At 830.08 MHz the power that follows the clock is lower, and no run was made there.
 
 Measured figures
 ----------------
 
-The figures below come from the routed layouts of release 1.2 and their sign-off runs.
+The figures below come from the routed layouts of release 1.3 and their sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -195,21 +246,17 @@ The figures below come from the routed layouts of release 1.2 and their sign-off
    * - die
      - 258.5 um by 628.8 um, slices 108.0 um by 148.5 um
    * - logic cells as routed
-     - 26,023 per slice and 6,236 in the top, spare cells included (400 and 80), 214,420 in all
+     - 26,397 per slice and 5,805 in the top, spare cells included (400 and 80), 216,981 in all
    * - scan chains
-     - 64 slice chains of 610 flops, 4 top chains of 139 flops
+     - 64 slice chains of 610 or 611 flops, 4 top chains of 139 flops
    * - ``deq0_valid`` clock to output, first entry of the Liberty table
-     - 546 ps at SS, 398 ps at TT, 314 ps at FF
+     - 555 ps at SS, 405 ps at TT, 321 ps at FF
 
 The SRAM views are typical only, so every figure that rests on them (their timing at SS and FF, and their power) is an estimate.
 
-Engineering change of release 1.2
----------------------------------
+Release 1.2's change and later changes
+--------------------------------------
 
-Release 1.2 makes one functional change to the slice as a metal-only ECO. GRANT_OVERFLOW becomes write-one-to-clear, and CONTROL (slice address 0x003) gains REFUSE_ALL in bit 23 (Moguer-QM interface, section Register port, Slice registers). The base layers of both levels, and the cells in them, are the base layout's, which carries spare cells for such a change (Moguer-QM specification, section Spare cells): 40 islands in each slice and 8 in the spine.
+Release 1.2 made one functional change to the slice as a metal-only ECO on spare cells: GRANT_OVERFLOW became write-one-to-clear, and CONTROL (slice address 0x003) gained REFUSE_ALL in bit 23 (Moguer-QM interface, section Register port, Slice registers). Release 1.3's base layers are new, so that change is now part of the RTL and of the base layout, and no ECO is made: release 1.3's masks are all new, and a chip built with release 1.2's masks is not one of release 1.3's.
 
-The change uses 36 of the slice's 400 spare cells, in 13 of its 40 islands: 11 NAND2, 11 NOR2, 7 inverters, 3 OAI21, 2 buffers, one hold delay cell and one scan flop, which holds REFUSE_ALL. ``eco/slice_changes.txt`` lists them gate by gate, and ``build/eco/slice/reports/eco.txt`` names the spare that each gate took. No cell was added, removed, moved or resized at either level. In the slice, 68 nets changed their pins: 51 were routed anew and 17 kept their wiring with a branch added, all on M2 to M4. Every other wire of the slice and every wire of the top is as in the base. The spare flop stays in its place on scan chain 5, so the chains and the pin map are those of the base.
-
-The masks that change are those of the slice's M2, V1, M3, V2, M4 and V3, in every copy of the slice. No base layer changes at either level, nor the slice's M5 and M6, nor any of the top's own shapes. ``make eco-xor`` compares each level's GDS with the base's layer by layer and lists them.
-
-The change is rebuilt from the repository by ``make signoff``: the base of both levels is built from the frozen RTL and scripts, then ``flow/slice/eco.tcl`` wires the change list on a copy of the base's routed slice, ``flow/top/eco.tcl`` reads the base top around the ECO'd slice's views, and both ECO'd levels are signed off (``signoff/qm_slice_eco.toml``, ``signoff/qm_top_eco.toml``) against the base by their ``[frozen]`` tables. The patches in ``eco/`` carry the RTL and bench change, and the hand-off's views are those of the ECO'd design.
+The base layers of both levels carry spare cells again, 40 islands in each slice and 8 in the spine (Moguer-QM specification, section Spare cells), so that a later change can be made in metal alone. The flow's ECO step takes such a change as a change list and patches of the RTL and bench, named on make's command line, and signs the ECO'd levels off against the base (``eco/README.rst``).

@@ -322,38 +322,39 @@ The logic of about 22,000 cells was estimated at 2,900 um2, which at 53% utiliza
 Cells, power and voltage thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements estimated the slice at about 22,000 cells and the block at about 191,000 as placed. The table gives the logic cells (tap, filler and decap cells aside) of the synthesized netlists and of the routed base layouts of release 1.2 (runs/27), counted by the area report (``make area-report``). The ECO of release 1.2 adds and removes no cell. The slice's planned size is corrected from the estimate to its routed count of about 26,000 cells, 400 of them spare cells, as the spine's was, and no logic is added or taken away to meet an estimate.
+The requirements estimated the slice at about 22,000 cells and the block at about 191,000 as placed. The table gives the logic cells (tap, filler and decap cells aside) of the synthesized netlists and of the routed layouts of release 1.3 (runs/29), counted by the area report (``make area-report``). The slice's planned size is corrected from the estimate to its routed count of about 26,000 cells, 400 of them spare cells, as the spine's was, and no logic is added or taken away to meet an estimate.
 
 =====================  ====================  ==============  =============
 part                   requirements (cells)  synthesized     routed
 =====================  ====================  ==============  =============
-slice, each of eight   22,000                24,146          26,023
-spine                  15,000                1,850           6,236
-block                  191,000               195,018         214,420
+slice, each of eight   22,000                23,982          26,397
+spine                  15,000                1,850           5,805
+block                  191,000               193,706         216,981
 =====================  ====================  ==============  =============
 
-The synthesized block is 2% over the requirements' estimate, and the layout steps add the rest of the 12%. The area report names each cell by the step that added it (the flow names the cells it adds by their purpose), and a cell that kept its synthesized name counts as synthesized even where it was resized:
+The synthesized block is 1.4% over the requirements' estimate, and the layout steps add the rest of the 13.6%. The area report names each cell by the step that added it (the flow names the cells it adds by their purpose), and a cell that kept its synthesized name counts as synthesized even where it was resized:
 
 =====================================  =======  =======  ========
 cells                                  slice    top      block
 =====================================  =======  =======  ========
-synthesized netlist                    24,146   1,850    195,018
-removed or merged in the layout        -210     -34      -1,714
-hold buffers                           283      620      2,884
-timing repair buffers                  195      968      2,528
-repeaters for slew, load and length    613      1,163    6,067
-port buffers                           314      1,459    3,971
-clock tree                             155      71       1,311
-timing repair gate remaps              127      27       1,043
+synthesized netlist                    23,982   1,850    193,706
+removed or merged in the layout        -500     -21      -4,021
+hold buffers of the flow's repair      212      127      1,823
+hold buffers on enqueue branches       313      0        2,504
+timing repair buffers                  464      1,248    4,960
+repeaters for slew, load and length    557      940      5,396
+port buffers                           314      1,449    3,961
+clock tree                             160      72       1,352
+timing repair gate remaps              495      28       3,988
 tie cells at slice inputs              0        30       30
 scan lockup latches                    0        2        2
 spare cells                            400      80       3,280
-routed layout                          26,023   6,236    214,420
+routed layout                          26,397   5,805    216,981
 =====================================  =======  =======  ========
 
-In the slice, 90 of the 283 hold buffers feed a scan input (116 of 322 in release 1.1 and 1,419 of 1,605 in release 1.0), because the chain links are repaired to a target of their own (Hold repair targets). Placement keeps none of the buffers of its own timing-driven passes, so the slice's 613 repeaters are what the slew and load limits of its high-fanout nets need. The spine grows about three times: its synthesized logic is small, but it spans the 628.8 um height of the die between the slices' spine edges and the ports at its ends, so the repair of slew and load adds 1,163 repeaters, and its 1,464 signal pins take 1,459 port buffers. The router's noise cures, which buffered every net over the slices in release 1.0, are off (runs/25). The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000 (runs/10); the spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000 (review R10).
+In the slice, 107 of the 212 hold buffers of the flow's repair feed a scan input (90 of 283 in release 1.2, 116 of 322 in release 1.1 and 1,419 of 1,605 in release 1.0), because the chain links are repaired to a target of their own, and 313 more delay the enqueue inputs' short branches, which release 1.2 delayed at their shared stems instead (Hold repair targets). At the faster clock the repair adds more timing repair buffers and gate remaps than release 1.2 did (464 and 495 against 195 and 127 in the slice). Placement keeps none of the buffers of its own timing-driven passes, so the slice's 557 repeaters are what the slew and load limits of its high-fanout nets need. The spine grows about three times: its synthesized logic is small, but it spans the 628.8 um height of the die between the slices' spine edges and the ports at its ends, so the repair of slew and load adds 940 repeaters, and its 1,464 signal pins take 1,449 port buffers. The router's noise cures, which buffered every net over the slices in release 1.0, are off (runs/25). The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000 (runs/10); the spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000 (review R10).
 
-Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells of the block. The area report counts them on the routed base layouts (runs/27): SLVT is 680 of the slice's 26,023 logic cells (2.61%), none of the top's 6,236, and 5,440 of the block's 214,420 (2.54%). The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
+Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells of the block. The area report counts them on the routed layouts of release 1.3 (runs/29): SLVT is 384 of the slice's 26,397 logic cells (1.45%), 401 of the top's 5,805 (6.91%), and 3,473 of the block's 216,981 (1.60%). Release 1.2's top used none; from release 1.3 the top may use SLVT cells as the slice does. The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
 
 Hold repair targets
 ~~~~~~~~~~~~~~~~~~~
@@ -391,7 +392,7 @@ The gates take the drive of the netlist's common cells. A metal-only change cann
 
 The count follows from area. One island is 1.152 um2, and about 1.25% of the slice's 3,884 um2 of logic cells is 48 um2, so the slice carries 40 islands (46.1 um2, 1.18%). They stand on a grid of 4 columns and 10 rows over the logic region, from the core's west edge to the pin keep-out of the inner SRAM column (58.3 um by 146.3 um). The pitch is 14.6 um in both directions, so every logic cell of the slice lies within 7.3 um in x and 7.3 um in y of an island that has each kind. The spine carries 8 islands (9.2 um2, 1.33% of the top's 695 um2 of logic cells) down its middle, one in each eighth of the die's height, 78.3 um apart, which puts every spine cell within 39 um along the spine and 18 um across it of one. The block then holds 3,280 spare cells (378 um2, 1.19% of its logic cell area), and 214,420 logic cells in all (runs/27). At 2%, about 80 islands a slice, the block would hold some 6,400 spare cells, and the 220,000-cell target of release 1.2 would not be met (review E5).
 
-The islands are placed after global placement and legalized with the other cells. The area report counts the spares as their own class, checks that each kind stands in every island as placed (no repair removed or resized one), and gives the slice's utilization with and without them (52.9% and 52.6%).
+The islands are placed after global placement and legalized with the other cells. The area report counts the spares as their own class, checks that each kind stands in every island as placed (no repair removed or resized one), and gives the slice's utilization with and without them (52.9% and 52.6% in release 1.2, 53.2% and 52.9% in release 1.3, tap cells aside). In release 1.3 the same islands are 1.17% of the slice's 3,932 um2 of logic cells, 1.35% of the top's 682 um2 and 1.18% of the block's (runs/29).
 
 Port budgets
 ~~~~~~~~~~~~

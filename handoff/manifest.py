@@ -47,8 +47,9 @@ VIEWS = [
      'make handoff (handoff/mode_sdc.py)'),
     ('slice/qm_slice_shift.sdc', 'constraints of qm_slice in mode shift, with its port budgets',
      'make handoff (handoff/mode_sdc.py)'),
-    ('doc/integration.rst', 'integration notes: views, placement, clocks and resets, slice budgets, timing across '
-     'both levels, BIST, test sequence, power and IR drop, the engineering change of release 1.2', 'copied from the repository at the commit above'),
+    ('doc/integration.rst', 'integration notes: views, placement, clocks and resets at both grades, top and slice '
+     'budgets, timing across both levels, BIST, test sequence, power and IR drop, release 1.2\'s change and later '
+     'changes', 'copied from the repository at the commit above'),
     ('doc/interface.rst', 'the interface: clocks and resets, each port group, the register port and its '
      'registers, the test ports', 'copied from the repository at the commit above'),
     ('doc/spec.rst', 'the specification of the block', 'copied from the repository at the commit above'),

@@ -260,3 +260,12 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - 0
      - 0 / 0
      - 3,892 slice, 695 top
+   * - 29_faster_grade
+     - both
+     - release 1.2's change folded into the RTL and bench; clk_core at 1.1377 ns; enqueue hold on the short branches, SLVT at the top, chain links' hold target 16 ps; SIGNOFF PASS at both levels, flat timing at 1.1377 and 1.2047 ns
+     - +44.1 slice, +48.3 top
+     - 0
+     - +12.3 slice, +10.4 top
+     - slice 8 gcell edges over the adjusted capacity, each with free tracks; top 0
+     - 0 / 0
+     - 3,932 slice, 682 top
