@@ -39,9 +39,10 @@ nanoseconds. The slice's enqueue and release budget went from 580 to 600 ps (spe
 section Port budgets), since release 1.2's top spent 39 ps in the port buffer of its worst
 enqueue input and another 42 ps in a hold buffer, and its mean arrival was 16 ps later than
 the slices'. The other slice budgets stay at 500 ps.
-The hand-off's reading of the views (``handoff/read_views.mk``) reads the period from the
-constraints, and the netlist benches' period of 1.1376 ns keeps the clock's edges on their
-100 fs grid.
+
+The hand-off's reading of the views gives both levels' ``clk_core`` 1137.7 ps
+(``handoff/read_views.mk``). The netlist benches toggle the core clock every 0.5688 ns on their
+100 fs grid, a period of 1.1376 ns, within the grade.
 
 Path classes before the work
 ----------------------------
@@ -118,8 +119,8 @@ top: register port         +2,587.5      ``reg_req`` to ``u_reg_port.addr_q[3]``
 =========================  ============  ===========================================================
 
 The script reads the slice's worst path 0.5 ps above the sign-off run (+44.6 against +44.1
-ps) and the top's 2.9 ps above (+51.2 against +48.3 ps); it does not repeat the sign-off
-command's own port arrival, so the table ranks the classes and the whole runs give the slack.
+ps) and the top's 2.9 ps above (+51.2 against +48.3 ps), so the table ranks the classes and
+the whole runs' figures are the slack.
 
 Hold of the chain links
 -----------------------
@@ -221,6 +222,15 @@ bist   FF      hold +11.4          hold +11.4
 shift  SS      setup +2,468.5      setup +2,468.5
 shift  FF      hold +11.4          hold +11.4
 =====  ======  ==================  ==================
+
+By crossing at 1.1377 ns (setup at SS, hold at FF, worst over the modes): inside a slice
++42.6 ps setup (``u_desc_free.group_any[14]`` to ``u_desc_free.ready_index[0]``) and +12.5 ps
+hold; from a port into a slice +50.8 ps (``s7_enq_data[43]``) and +20.3 ps; from a port into
+the spine +182.7 ps and +11.4 ps (``reg_addr[14]``); spine to slice +160.7 ps; slice to spine
++195.0 ps; slice to port +207.9 ps (``enq_ready``). Release 1.2's worst flat path, +30.8 ps at
+1.2047 ns, ran from ``s5_enq_data`` into a slice's enqueue ready register; that class, port into
+slice, has +117.8 ps at 1.2047 ns on release 1.3's layouts, so the enqueue inputs no longer set
+the block's clock.
 
 The lockup latches' worst path in shift has +40.9 ps of hold at FF (into ``scan_lockup_64_1``)
 and +2,468.5 ps of setup at SS. ``make clock-report``: ``clk_core`` insertion 421.4 to 454.6

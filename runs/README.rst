@@ -269,3 +269,12 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - slice 8 gcell edges over the adjusted capacity, each with free tracks; top 0
      - 0 / 0
      - 3,932 slice, 682 top
+   * - 30_release_1.3
+     - both
+     - release 1.3 from a clean checkout of commit 502c726: make signoff under the release bars and make handoff, SIGNOFF PASS at both levels at 1.1377 ns
+     - +44.1 slice, +48.3 top
+     - 0
+     - +12.3 slice, +10.4 top
+     - slice 8 gcell edges over the adjusted capacity, each with free tracks; top 0
+     - 0 / 0
+     - 3,932 slice, 682 top
