@@ -256,12 +256,19 @@ draws (whole run too)  distinct windows
 11 (to seed 11)        116
 13 (to seed 13)        119
 20 (to seed 20)        123
+28 (to seed 28)        131
+47                     143
+102 (to seed 102)      152
 =====================  ==================
 
-The draws do not fall evenly: after 20 draws of 36 an even draw would leave about one window
-unchecked, and 42 are. The windows left are mostly those over the outer SRAM column (the two
-columns of windows at the slice's outer edge) and some along its north and south edges, where
-the layout holds few cells. The top's whole run checked 328 of its 1,638 windows.
+Every one of the 102 draws passed with no violation, and 152 of the 165 windows have been
+checked on the 1.3 layout, over the release's target of 150. The draws do not fall evenly:
+after 20 draws of 36 an even draw would leave about one window unchecked, and 42 were. The
+windows drawn least are mostly those over the outer SRAM column (the two columns of windows
+at the slice's outer edge) and some along its south edge, where the layout holds few cells;
+13 are still unchecked. The draws ran three or four at a time with three jobs each, beside
+the release run. The top's whole run checked 328 of its 1,638 windows, and no further draw of
+the top was made.
 
 Failures on the way
 -------------------
