@@ -23,7 +23,7 @@ uncertainty_ns = [0.008, 0.036]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
 
@@ -63,7 +63,7 @@ output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
