@@ -82,6 +82,10 @@ Clocks and modes
      - 100 MHz
      - 100 MHz, in phase with ``clk_core``
      - scan shift
+   * - capture
+     - one pulse at 100 MHz
+     - one pulse at 100 MHz, never with ``clk_core``
+     - scan capture
 
 The top clock tree runs from ``clk_core`` at the south end, up a trunk in the spine to the die centre and through an H to the eight slice clock pins. Its insertion delay must stay within 595 ps to every flop and SRAM pin, with skew within 100 ps across both levels.
 
@@ -279,6 +283,47 @@ Scan
 ----
 
 Scan flip-flops replace every flop after the floorplan, and the chains are stitched after global placement, by clock gate group and then by location. Each slice has eight chains balanced within one flop, on its ports ``scan_in[7:0]`` and ``scan_out[7:0]``, and the chains are identical in both orientations. The top's own flops form four balanced chains. Top scan bit 8s+k is chain k of slice s, and bits 64 to 67 are the top chains. A lockup latch separates the two clock domains where a chain crosses them. ``scan_mode`` holds the clock gates open and makes the resets controllable from their pins. In shift mode both clocks run at 100 MHz in phase, their edges within 2 ns of each other at the pins. A lockup latch is open while its launching clock is low, so the first flop of the other domain has half a period of hold margin. Shift-mode timing takes the two clocks as one synchronous pair, with setup and hold checked on every path between them and the 2 ns added to the uncertainty between them.
+
+Scan test
+---------
+
+The scan test is a stuck-at test of the whole block through its 68 chains, with one capture cycle a pattern. The patterns, the capture constraints and the pattern simulation all assume the procedure below, and the pattern file (STIL, IEEE 1450) states it as procedures that a tester runs.
+
+``scan_mode`` is high and ``bist_mode`` low for the whole test. ``scan_mode`` holds both admission table clock gates open and passes ``rst_core_n`` and ``rst_reg_n`` straight to the logic, bypassing their synchronizers. In shift the resets are held high and the other functional inputs low. In a capture cycle the pattern sets every functional input, resets included, so a pattern with a reset low captures the reset value in every flop of that clock that has one. All resets are synchronous, so a reset pin changes nothing until a capture edge.
+
+Load and unload run through all 68 chains at once at 100 MHz with ``scan_en`` high, both clocks pulsed on every cycle, and take 611 cycles, the longest chain. The unload of one pattern overlaps the load of the next. A chain shorter than 611 takes fill bits first, which leave through its ``scan_out`` before its own bits arrive. Whether a chain inverts, and where, follows from its scan flops, whose only output is QN, and from the inverting buffers on the chain. The chain tracer (``scripts/netlist_scan_chains.py --cells``) writes an inversion table that gives, for every flop, the inversion between ``scan_in`` and its stored bit and between its stored bit and ``scan_out``, and the patterns are written from that table. In the routed block each slice's chain 0 and the four top chains invert between their pins and the other 56 chains do not, so no single rule serves all chains.
+
+A capture cycle forces the functional inputs, strobes the functional outputs and then pulses exactly one clock, ``clk_core`` or ``clk_reg``, with ``scan_en`` low. The flops of that clock capture their functional inputs and the flops of the other clock keep their loaded bits. Pulsing both clocks together would break hold on every path between them, because the tester's edges may lie 2 ns apart, and the register port's crossing registers would then capture unknown values. The tester must therefore drive the two clock pins independently during capture, although in shift they come from one source. The pattern file has one capture procedure for each clock, and the pattern simulation asserts on every pattern that only that procedure's clock pulses and that no flop of the other clock sees an edge. Timing of the capture mode follows the same rule: a path between the clocks is launched by the last shift edge and captured at least one period later, so it is bounded to one period without clock latency and has no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``scan_en``
+     - ``clk_core``
+     - ``clk_reg``
+     - inputs and outputs
+   * - load and unload, 611 cycles
+     - 1
+     - pulse
+     - pulse
+     - ``scan_in`` applied, ``scan_out`` strobed, resets high, other inputs low
+   * - capture of ``clk_core``
+     - 0
+     - one pulse
+     - low
+     - inputs forced, outputs strobed before the pulse
+   * - capture of ``clk_reg``
+     - 0
+     - low
+     - one pulse
+     - inputs forced, outputs strobed before the pulse
+
+Every test cycle is 10 ns long. Inputs change at 0 ns, outputs are strobed at 4 ns and a clock pulse rises at 5 ns and falls at 7.5 ns. The first pattern is the chain test, a 0011 sequence loaded and unloaded with no capture between.
+
+During shift the collars pass the functional side and the memories take a write on every shift edge from whatever the chains hold, so no memory word is known in capture. The memories are black boxes: their read data are unknown, and no pattern relies on a memory word. ``bist_mode`` stays low in capture, so the BIST side of every collar is not exercised by the patterns.
+
+The unknown values of a capture come from the memories' read data, which go straight into capture registers, and from the lockup latches, which feed only scan inputs. All other flops are on the chains, so no flop is uninitialized. The pattern generator reports any undriven net as a further source. Every unloaded bit and every strobed output that an unknown value can reach in the fault-free block is masked (X) in the pattern file. With the memories and the held clock gate enables, these sources set the ceiling of the test coverage, which the coverage report gives (section Figures).
 
 Throughput
 ----------
