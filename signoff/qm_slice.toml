@@ -19,6 +19,10 @@ sdc = ["constraints/slice/bist.sdc"]
 name = "shift"
 sdc = ["constraints/slice/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/slice/capture.sdc"]
+
 # slice port budgets, derived from the top's budgets and the spine wire (specification, Slice port budgets)
 [[timing.port]]
 name = "*"
@@ -29,12 +33,12 @@ output_ns = [0.0, 0.50]
 [[timing.port]]
 name = ["enq_*", "rel_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.58]
-output_ns = [0.0, 0.58]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 

@@ -11,7 +11,7 @@ synth = "build/top/synth/qm_top.v"
 def = "build/top/final/qm_top.def"
 gds = "build/top/final/qm_top.gds"
 
-# modes: functional, memory BIST at clk_core, scan shift at 100 MHz
+# modes: functional, memory BIST at clk_core, scan shift and capture at 100 MHz
 [[mode]]
 name = "func"
 sdc = ["constraints/top/func.sdc"]
@@ -23,6 +23,10 @@ sdc = ["constraints/top/bist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/top/capture.sdc"]
 
 # clock-domain crossings of the register port
 [[crossing]]

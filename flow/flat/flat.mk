@@ -8,7 +8,7 @@ include tools/flat_timing.mk
 FLAT_BUILD ?= build/flat
 FLAT_TOP ?= qm_top
 FLAT_SLICES ?= $(addprefix u_slice,0 1 2 3 4 5 6 7)
-FLAT_MODES ?= func bist shift
+FLAT_MODES ?= func bist shift capture
 FLAT_CORNERS ?= SS FF
 FLAT_CLOCK_MODE ?= func
 FLAT_CLOCK_CORNERS ?= SS TT FF
