@@ -2,6 +2,7 @@
 """Scan chains of a gate-level netlist, traced from scan_in to scan_out, for the scan flush bench."""
 
 import argparse
+import json
 import sys
 
 import netlist_graph
@@ -20,6 +21,8 @@ def parse_arguments():
                         help='whether a change of clock domain without a lockup latch fails the check')
     parser.add_argument('--chains', required=True, help='SystemVerilog include written with the chain table')
     parser.add_argument('--report', required=True)
+    parser.add_argument('--cells', help='JSON file written with each chain\'s flops in shift order, each with '
+                        'its instance path and the inversion between the scan-in pin and its stored bit')
     return parser.parse_args()
 
 
@@ -168,6 +171,7 @@ class ChainTracer:
         visited = set()
         through = []
         stages = []
+        cells = []
         while True:
             kind, where, repeater_inversion = self.next_stage(netlist, net, chain_name)
             inverted ^= repeater_inversion
@@ -184,6 +188,12 @@ class ChainTracer:
                 through.append('%s.%s' % (instance, pin))
                 flops += inner['flops']
                 latches += inner['latches']
+                for inner_cell in inner['cells']:
+                    cells.append({'path': [instance] + inner_cell['path'], 'kind': inner_cell['kind'],
+                                  'in_inv': inner_cell['in_inv'] ^ inverted,
+                                  'clock': netlist.connected(instance, inner_cell['clock'])
+                                  and self.net_domain(netlist, netlist.connected(instance, inner_cell['clock']),
+                                                      '%s.%s' % (instance, inner_cell['clock']))})
                 inverted ^= inner['inverted']
                 for stage in inner['stages']:
                     clock = netlist.connected(instance, stage['domain'])
@@ -198,6 +208,8 @@ class ChainTracer:
                     raise ValueError('%s: %s.%s is open' % (chain_name, instance, out_pin))
                 continue
             cell = netlist.cell(where)
+            cells.append({'path': [where], 'kind': kind, 'in_inv': inverted,
+                          'clock': self.stage_domain(netlist, where)})
             inverted ^= self.stage_inversion(cell)
             if kind == 'flop':
                 flops += 1
@@ -211,7 +223,7 @@ class ChainTracer:
         if end != expected_end:
             raise ValueError('%s ends at %s, not at %s' % (chain_name, end, expected_end))
         self.chains[key] = {'flops': flops, 'latches': latches, 'inverted': inverted, 'through': through,
-                            'stages': stages}
+                            'stages': stages, 'cells': cells}
         return self.chains[key]
 
     def scan_flops(self, module_name):
@@ -327,6 +339,25 @@ def main():
         include.write("localparam int LENGTH [CHAINS] = '{%s};\n" % ', '.join(str(chain['flops']) for chain in chains))
         include.write("localparam bit INVERTS [CHAINS] = '{%s};\n" % ', '.join(
             "1'b1" if chain['inverted'] else "1'b0" for chain in chains))
+
+    # The inversion table: each chain's flops in shift order from its scan-in pin, each with the
+    # inversion between the scan-in pin and its stored bit (in_inv) and between its stored bit
+    # and the scan-out pin (out_inv). Lockup latches are listed but hold no bit of the load.
+    if arguments.cells:
+        table = {'top': arguments.top, 'written_by': 'scripts/netlist_scan_chains.py', 'chains': []}
+        for index, chain in enumerate(chains):
+            flops = []
+            for cell in chain['cells']:
+                entry = {'path': cell['path'], 'in_inv': int(cell['in_inv']),
+                         'out_inv': int(cell['in_inv'] ^ chain['inverted']), 'clock': cell['clock']}
+                if cell['kind'] != 'flop':
+                    entry['latch'] = 1
+                flops.append(entry)
+            table['chains'].append({'index': index, 'scan_in': '%s[%d]' % (arguments.scan_in, index),
+                                    'scan_out': '%s[%d]' % (arguments.scan_out, index), 'length': chain['flops'],
+                                    'inverted': int(chain['inverted']), 'cells': flops})
+        with open(arguments.cells, 'w') as output:
+            json.dump(table, output, indent=0)
     return 0
 
 
