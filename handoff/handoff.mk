@@ -3,13 +3,16 @@
 HANDOFF      ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_DAMAGED_ROOT ?= $(BUILD)/handoff_damaged
-HANDOFF_MODES = func bist shift
+HANDOFF_MODES = func bist shift capture
 HANDOFF_CORNERS = SS TT FF
 
 # The parasitics and the routed netlists are those that the sign-off runs read. The kit has
 # one set of extraction rules, so the three corners' files hold the same extraction.
 HANDOFF_SLICE_RUN ?= $(FLAT_SLICE_SIGNOFF)
 HANDOFF_TOP_RUN   ?= $(FLAT_TOP_SIGNOFF)
+
+# the scan patterns of the routed top and their coverage
+HANDOFF_ATPG ?= $(ATPG_RUN)
 
 # the routed levels handed off
 HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
@@ -56,6 +59,13 @@ handoff-files:
 	  cp $(HANDOFF_SLICE_RUN)/parasitics/$$corner.spef $(HANDOFF)/slice/qm_slice_$$corner.spef; \
 	  cp $(HANDOFF_TOP_RUN)/parasitics/$$corner.spef $(HANDOFF)/top/qm_top_$$corner.spef; \
 	done
+	mkdir -p $(HANDOFF)/test
+	for file in patterns.stil coverage.rpt faults_undetected.txt; do \
+	  test -s $(HANDOFF_ATPG)/$$file || { echo "handoff: $(HANDOFF_ATPG)/$$file is missing; run make patterns first"; exit 1; }; \
+	done
+	cp $(HANDOFF_ATPG)/patterns.stil $(HANDOFF)/test/qm_top.stil
+	cp $(HANDOFF_ATPG)/coverage.rpt $(HANDOFF)/test/qm_top_coverage.rpt
+	cp $(HANDOFF_ATPG)/faults_undetected.txt $(HANDOFF)/test/qm_top_faults_undetected.txt
 	mkdir -p $(HANDOFF)/doc/images
 	cp $(HANDOFF_DOCS) $(HANDOFF)/doc
 	cp $(HANDOFF_IMAGES) $(HANDOFF)/doc/images

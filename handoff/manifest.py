@@ -29,6 +29,7 @@ VIEWS = [
      'make handoff (handoff/mode_sdc.py)'),
     ('top/qm_top_bist.sdc', 'constraints of qm_top in mode bist', 'make handoff (handoff/mode_sdc.py)'),
     ('top/qm_top_shift.sdc', 'constraints of qm_top in mode shift', 'make handoff (handoff/mode_sdc.py)'),
+    ('top/qm_top_capture.sdc', 'constraints of qm_top in mode capture', 'make handoff (handoff/mode_sdc.py)'),
     ('top/qm_top_pin_map.rst', 'BIST and scan pin map for test', 'make pin-map (handoff/pin_map.py)'),
     ('top/qm_top_pin_map.csv', 'the pin map\'s pin table, one row a pin', 'make pin-map (handoff/pin_map.py)'),
     ('slice/qm_slice.gds', 'layout of qm_slice with its ten SRAMs', 'make gds-slice (layout flow of the slice)'),
@@ -47,6 +48,14 @@ VIEWS = [
      'make handoff (handoff/mode_sdc.py)'),
     ('slice/qm_slice_shift.sdc', 'constraints of qm_slice in mode shift, with its port budgets',
      'make handoff (handoff/mode_sdc.py)'),
+    ('slice/qm_slice_capture.sdc', 'constraints of qm_slice in mode capture, with its port budgets',
+     'make handoff (handoff/mode_sdc.py)'),
+    ('test/qm_top.stil', 'stuck-at scan patterns of qm_top in STIL (IEEE 1450), with the chains, the load, '
+     'unload and capture procedures and the expected unload with masked bits', 'make patterns (atpg/)'),
+    ('test/qm_top_coverage.rpt', 'stuck-at fault coverage of the patterns on the routed qm_top, by class, '
+     'level and module', 'make patterns (atpg/)'),
+    ('test/qm_top_faults_undetected.txt', 'every stuck-at fault of the routed qm_top that the patterns do not '
+     'detect, with its class', 'make patterns (atpg/)'),
     ('doc/integration.rst', 'integration notes: views, placement, clocks and resets at both grades, top and slice '
      'budgets, timing across both levels, BIST, test sequence, power and IR drop, release 1.2\'s change and later '
      'changes', 'copied from the repository at the commit above'),

@@ -15,7 +15,7 @@ PIN_MAP_SHIFT    ?= constraints/top/shift.sdc
 # $(call pin_map_run,DEF,TOP NETLIST,BIST LOG,SHIFT CONSTRAINTS,OUTPUT FOLDER)
 pin_map_run = $(PYTHON) handoff/pin_map.py --def $(1) --netlist $(2) --netlist $(PIN_MAP_SLICE_V) \
                 --liberty $(NETLIST_LIBS) --chains-report $(PIN_MAP_REPORT) --bist-log $(3) \
-                --shift-sdc $(4) --bist-sdc constraints/top/bist.sdc --spine-registers rtl/top/qm_spine_regs.sv \
+                --shift-sdc $(4) --capture-sdc constraints/top/capture.sdc --bist-sdc constraints/top/bist.sdc --spine-registers rtl/top/qm_spine_regs.sv \
                 --rst $(5)/qm_top_pin_map.rst --csv $(5)/qm_top_pin_map.csv
 
 .PHONY: pin-map pin-map-damaged
@@ -42,7 +42,7 @@ pin-map-damaged:
 	rm -rf $(PIN_MAP_DAMAGED) && mkdir -p $(PIN_MAP_DAMAGED)
 	$(PYTHON) handoff/pin_map.py --make-damaged $(PIN_MAP_DAMAGED) --def $(PIN_MAP_DEF) --netlist $(PIN_MAP_TOP_V) \
 	  --netlist $(PIN_MAP_SLICE_V) --liberty $(NETLIST_LIBS) --chains-report $(PIN_MAP_REPORT) \
-	  --bist-log $(PIN_MAP_BIST_LOG) --shift-sdc $(PIN_MAP_SHIFT) --bist-sdc constraints/top/bist.sdc \
+	  --bist-log $(PIN_MAP_BIST_LOG) --shift-sdc $(PIN_MAP_SHIFT) --capture-sdc constraints/top/capture.sdc --bist-sdc constraints/top/bist.sdc \
 	  --spine-registers rtl/top/qm_spine_regs.sv
 	@$(call pin_map_expect,pin_removed,$(PIN_MAP_DAMAGED)/pin_removed.def,$(PIN_MAP_TOP_V),$(PIN_MAP_BIST_LOG),$(PIN_MAP_SHIFT),\
 	  'scan_out\[66\] is missing from the DEF')

@@ -60,6 +60,7 @@ def parse_arguments():
     parser.add_argument('--chains-report', required=True)
     parser.add_argument('--bist-log', required=True)
     parser.add_argument('--shift-sdc', required=True)
+    parser.add_argument('--capture-sdc', required=True)
     parser.add_argument('--bist-sdc', required=True)
     parser.add_argument('--spine-registers', required=True)
     parser.add_argument('--rst')
@@ -504,10 +505,14 @@ def write_rst(path, sources, pins, scan, modes, addresses, cycles, run_note):
                          for chain in scan['chains']])
 
     lines += heading('Test modes', '-')
-    for mode_name, title in (('shift', 'Scan shift'), ('bist', 'Memory BIST')):
+    for mode_name, title in (('shift', 'Scan shift'), ('capture', 'Scan capture'), ('bist', 'Memory BIST')):
         mode = modes[mode_name]
         lines += heading(title, '~')
         lines += ['From %s.' % ', '.join(mode['files']), '']
+        if mode_name == 'capture':
+            lines += ['Each capture pulses exactly one of the clocks below, ``clk_core`` or ``clk_reg``, never '
+                      'both: the tester must drive the two clock pins independently in capture, although they '
+                      'come from one source in shift. The patterns hold one capture procedure for each clock.', '']
         lines += list_table('%s constant pins' % title, ['pin', 'value'],
                             [[literal(port), value] for port, value in sorted(mode['constants'].items())])
         lines += list_table('%s clocks' % title, ['clock', 'pin', 'period (ps)', 'frequency'],
@@ -554,12 +559,13 @@ def write_csv(path, pins, scan, modes):
         chain_of['scan_out[%d]' % chain['index']] = chain
     buffer = io.StringIO()
     writer = csv.writer(buffer, lineterminator='\n')
-    writer.writerow(['pin', 'direction', 'edge', 'layer', 'x_um', 'y_um', 'shift', 'bist', 'chain', 'chain_flops',
+    writer.writerow(['pin', 'direction', 'edge', 'layer', 'x_um', 'y_um', 'shift', 'capture', 'bist', 'chain', 'chain_flops',
                      'runs_through'])
     for row in pins['rows']:
         chain = chain_of.get(row['pin'])
         writer.writerow([row['pin'], row['direction'], row['edge'], row['layer'], '%.3f' % row['x'],
-                         '%.3f' % row['y'], mode_use(modes['shift'], row['port']), mode_use(modes['bist'], row['port']),
+                         '%.3f' % row['y'], mode_use(modes['shift'], row['port']),
+                         mode_use(modes['capture'], row['port']), mode_use(modes['bist'], row['port']),
                          chain['index'] if chain else '', chain['flops'] if chain else '',
                          chain['logic'] if chain else ''])
     with open(path, 'w') as output:
@@ -667,6 +673,7 @@ def main():
             raise MapError('--rst and --csv are needed to write the map')
 
         modes = {'shift': read_constraints(os.path.abspath(arguments.shift_sdc), root),
+                 'capture': read_constraints(os.path.abspath(arguments.capture_sdc), root),
                  'bist': read_constraints(os.path.abspath(arguments.bist_sdc), root)}
         addresses = spine_addresses(arguments.spine_registers)
         cycles, run_note = bist_run(arguments.bist_log)
@@ -688,7 +695,7 @@ def main():
         return 1
 
     sources = [arguments.def_path] + arguments.netlist + [arguments.chains_report, arguments.bist_log,
-                                                          arguments.shift_sdc, arguments.bist_sdc,
+                                                          arguments.shift_sdc, arguments.capture_sdc, arguments.bist_sdc,
                                                           arguments.spine_registers, 'doc/interface.rst']
     for path in (arguments.rst, arguments.csv):
         os.makedirs(os.path.dirname(path) or '.', exist_ok=True)
