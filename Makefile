@@ -79,7 +79,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci rtl-top rtl-slice bist-unit
 
 # what every landing must pass
-CI_TARGETS = rtl-top rtl-slice bist-unit place-slice equiv-slice check-floorplan early-slice early-top
+CI_TARGETS = rtl-top rtl-slice bist-unit atpg-tests place-slice equiv-slice check-floorplan early-slice early-top
 
 # CI does not route the slice, so the top is synthesized and checked against views of the
 # placed slice.
@@ -112,8 +112,49 @@ rtl-slice:
 bist-unit:
 	BUILD_DIR=$(BUILD)/bist tests/bist/run.sh
 include tests/netlist/netlist.mk
+include tests/patterns/patterns.mk
 include flow/flat/flat.mk
+include atpg/atpg.mk
+include atpg/tests/tests.mk
 include handoff/handoff.mk
+
+# ---------------------------------------------------------------- scan patterns
+
+.PHONY: patterns
+
+# The generator reads the routed netlists that the hand-off carries, with the chain tracer's
+# inversion table. Its run repeats exactly at the same seed and thread count.
+ATPG_BUILD     = $(BUILD)/atpg
+ATPG_RUN      ?= $(ATPG_BUILD)/run
+ATPG_SEED     ?= 1
+ATPG_THREADS  ?= 8
+ATPG_NETLISTS  = $(TOP_FINAL)/qm_top.v $(SLICE_FINAL)/qm_slice.v
+ATPG_CHAINS    = $(ATPG_BUILD)/chains.json
+
+$(ATPG_CHAINS): $(ATPG_NETLISTS) scripts/netlist_scan_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/netlist_scan_chains.py $(foreach file,$(ATPG_NETLISTS),--netlist $(file)) --top qm_top \
+	  --liberty $(NETLIST_LIBS) --chains $(ATPG_BUILD)/chains.svh --report $(ATPG_BUILD)/chains.rpt --cells $@
+
+patterns: $(ATPG_BIN) $(ATPG_CHAINS) atpg/procedure.json
+	rm -rf $(ATPG_RUN)
+	$(ATPG_BIN) run --liberty $(NETLIST_LIBS) $(foreach file,$(ATPG_NETLISTS),--netlist $(file)) --top qm_top \
+	  --chains $(ATPG_CHAINS) --procedure atpg/procedure.json --seed $(ATPG_SEED) --threads $(ATPG_THREADS) \
+	  --out $(ATPG_RUN) > $(ATPG_BUILD)/run.log 2>&1 || { tail -20 $(ATPG_BUILD)/run.log; exit 1; }
+	awk -F'\t' '$$4 != "DT"' $(ATPG_RUN)/faults_full.txt > $(ATPG_RUN)/faults_undetected.txt
+	$(ATPG_BIN) faultsim --liberty $(NETLIST_LIBS) $(foreach file,$(ATPG_NETLISTS),--netlist $(file)) --top qm_top \
+	  --chains $(ATPG_CHAINS) --procedure atpg/procedure.json --threads $(ATPG_THREADS) \
+	  --stil $(ATPG_RUN)/patterns.stil --hold-functional --classes $(ATPG_RUN)/faults_full.txt --out $(ATPG_RUN)/test_pins > $(ATPG_BUILD)/test_pins.log 2>&1 \
+	  || { tail -20 $(ATPG_BUILD)/test_pins.log; exit 1; }
+	sed -n '/^Totals/,/^Fault coverage (collapsed)/p' $(ATPG_RUN)/coverage.rpt
+	sed -n '/^Totals/,/^Fault coverage (collapsed)/p' $(ATPG_RUN)/test_pins/coverage.rpt
+
+# The patterns simulated on the routed netlist, the damaged copies that the simulation must
+# refuse, and the planted faults that must agree with the fault list. Each runs even when
+# another fails.
+.PHONY: pattern-checks
+pattern-checks:
+	scripts/run_checks.sh pattern-sim pattern-sim-damaged pattern-agree
 include eco/eco.mk
 
 # ---------------------------------------------------------------- sign-off of every level
