@@ -328,6 +328,10 @@ void buildCircuit(Circuit &circuit, const Procedure &procedure, const json::Valu
                     nets.push_back(cell.pinNet[pin]);
                     pins.push_back(pin);
                 }
+                for (size_t k = 0; k < model.stateInputs.size() && k < 31; k++) {
+                    const std::string &name = libCell.pins[model.stateInputs[k]].name;
+                    if (name != "SE" && name != "SI") flop.functionalInputs |= 1u << (k + 1);
+                }
                 int capture = addGate(GateKind::Capture, c, -1, model.nextExpr, nets, pins);
                 gates[capture].index = index;
                 readerList(capture);

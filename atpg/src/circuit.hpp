@@ -63,6 +63,7 @@ struct Flop {
     int position = -1;
     bool polarity = false;  // state variable = stored bit xor polarity
     int clockPort = -1;     // port the clock traces back to, -1 if none
+    uint32_t functionalInputs = 0;  // capture gate inputs other than the clock, SE and SI
     std::string domain;
 };
 

@@ -275,6 +275,7 @@ struct Engine {
     Log &log;
     std::vector<Pattern> patterns;
     std::vector<uint8_t> byChainTest;  // per fault
+    std::vector<int> chainObs;         // per fault, strobe of a possible detection by the chain test, or -1
 
     // Simulates patterns [first, end) in blocks against the undetected representatives
     long simulate(size_t first, size_t end, bool holdFunctional, bool recordPossible = true) {
@@ -301,6 +302,10 @@ struct Engine {
                     set.obs[r] = detection.obs;
                     found++;
                 } else if (detection.possible && recordPossible) {
+                    if (set.status[r] != FaultClass::PT) {
+                        set.pattern[r] = (int)(start + detection.possibleLane) + 1;
+                        set.obs[r] = detection.possibleObs;
+                    }
                     set.possible[r] = 1;
                     set.status[r] = FaultClass::PT;
                 }
@@ -309,8 +314,19 @@ struct Engine {
         return found;
     }
 
-    void chainTest() {
+    void chainTest(const ChainTest &test) {
         Frame frame = flushFrame(circuit);
+        std::vector<std::vector<uint8_t>> unload;
+        for (const Chain &chain : circuit.chains) {
+            size_t cells = chain.cells.size();
+            std::vector<uint8_t> bits(cells);
+            for (size_t j = 0; j < cells; j++) {
+                const ChainCell &cell = chain.cells[cells - 1 - j];
+                bits[j] = test.stored[cell.flop] ^ cell.outInv;
+            }
+            unload.push_back(bits);
+        }
+        frame.unload = &unload;
         GoodMachine good;
         simulateGood(circuit, frame, good);
         std::vector<int> list;
@@ -318,17 +334,26 @@ struct Engine {
             if (set.status[r] == FaultClass::ND) list.push_back(r);
         std::vector<Detection> detections;
         simulateFaults(circuit, set.faults, list, frame, good, options.threads, detections);
-        long found = 0;
+        long found = 0, possible = 0;
         for (size_t i = 0; i < list.size(); i++) {
-            if (detections[i].lane < 0) continue;
             int r = list[i];
-            set.status[r] = FaultClass::DT;
-            set.pattern[r] = 0;
-            set.obs[r] = detections[i].obs;
-            byChainTest[r] = 1;
-            found++;
+            if (detections[i].lane >= 0) {
+                set.status[r] = FaultClass::DT;
+                set.pattern[r] = 0;
+                set.obs[r] = detections[i].obs;
+                byChainTest[r] = 1;
+                found++;
+            } else if (detections[i].possible) {
+                set.status[r] = FaultClass::PT;
+                set.pattern[r] = 0;
+                set.obs[r] = detections[i].possibleObs;
+                set.possible[r] = 1;
+                chainObs[r] = detections[i].possibleObs;
+                possible++;
+            }
         }
-        log.say("chain test detects " + std::to_string(found) + " collapsed faults");
+        log.say("chain test detects " + std::to_string(found) + " collapsed faults, " + std::to_string(possible) +
+                " more possibly");
     }
 
     size_t undetected() const {
@@ -463,7 +488,7 @@ struct Engine {
                 } else if (results[i] == SatResult::Untestable) {
                     proved++;
                     // a possible detection stays PT even when no hard test exists
-                    if (set.status[r] == FaultClass::PT && untestable[i] == FaultClass::AU) continue;
+                    if (set.status[r] == FaultClass::PT) continue;
                     set.status[r] = untestable[i];
                 } else {
                     aborted++;
@@ -525,37 +550,60 @@ struct Engine {
         }
     }
 
-    // Drops patterns that detect nothing new when simulated last to first
-    void reverseCompaction() {
-        std::vector<int> list;
-        for (int r : set.reps)
-            if (set.status[r] == FaultClass::DT && !byChainTest[r]) list.push_back(r);
-        std::vector<Pattern> reversed(patterns.rbegin(), patterns.rend());
-        std::vector<uint8_t> keep(reversed.size(), 0);
+    // One dropping pass over the patterns in the given order; returns the faults each pattern detects first
+    std::vector<long> dropPass(const std::vector<int> &order, const std::vector<int> &list) {
+        std::vector<Pattern> sequence;
+        for (int index : order) sequence.push_back(patterns[index]);
+        std::vector<long> credit(patterns.size(), 0);
         std::vector<uint8_t> done(set.faults.size(), 0);
         GoodMachine good;
         std::vector<Detection> detections;
-        for (size_t start = 0; start < reversed.size(); start += 64) {
-            size_t count = std::min<size_t>(64, reversed.size() - start);
+        for (size_t start = 0; start < sequence.size(); start += 64) {
+            size_t count = std::min<size_t>(64, sequence.size() - start);
             std::vector<int> active;
             for (int r : list)
                 if (!done[r]) active.push_back(r);
             if (active.empty()) break;
-            Frame frame = captureFrame(circuit, reversed, start, count, false);
+            Frame frame = captureFrame(circuit, sequence, start, count, false);
             simulateGood(circuit, frame, good);
             simulateFaults(circuit, set.faults, active, frame, good, options.threads, detections);
             for (size_t i = 0; i < active.size(); i++) {
                 if (detections[i].lane < 0) continue;
                 done[active[i]] = 1;
-                keep[start + detections[i].lane] = 1;
+                credit[order[start + detections[i].lane]]++;
             }
         }
-        std::vector<Pattern> kept;
-        for (size_t i = patterns.size(); i-- > 0;)
-            if (keep[patterns.size() - 1 - i]) kept.push_back(patterns[i]);
-        log.say("reverse-order simulation keeps " + std::to_string(kept.size()) + " of " +
-                std::to_string(patterns.size()) + " patterns");
-        patterns.swap(kept);
+        return credit;
+    }
+
+    // Drops patterns that detect nothing new, first last to first, then with the strongest patterns first
+    // until a pass drops nothing. Every pass keeps each fault detected, so coverage is unchanged.
+    void reverseCompaction() {
+        std::vector<int> list;
+        for (int r : set.reps)
+            if (set.status[r] == FaultClass::DT && !byChainTest[r]) list.push_back(r);
+        size_t before = patterns.size();
+        std::vector<int> order;
+        for (size_t i = patterns.size(); i-- > 0;) order.push_back((int)i);
+        for (int pass = 0; pass < 6; pass++) {
+            std::vector<long> credit = dropPass(order, list);
+            std::vector<Pattern> kept;
+            std::vector<long> keptCredit;
+            for (size_t i = 0; i < patterns.size(); i++)
+                if (credit[i]) {
+                    kept.push_back(patterns[i]);
+                    keptCredit.push_back(credit[i]);
+                }
+            bool dropped = kept.size() < patterns.size();
+            log.say("compaction pass " + std::to_string(pass) + " keeps " + std::to_string(kept.size()) + " of " +
+                    std::to_string(patterns.size()) + " patterns");
+            patterns.swap(kept);
+            if (!dropped && pass > 0) break;
+            order.resize(patterns.size());
+            for (size_t i = 0; i < order.size(); i++) order[i] = (int)i;
+            std::stable_sort(order.begin(), order.end(), [&](int a, int b) { return keptCredit[a] > keptCredit[b]; });
+        }
+        log.say("compaction keeps " + std::to_string(patterns.size()) + " of " + std::to_string(before) + " patterns");
     }
 
     // Untestable proofs checked against the final patterns; a contradiction is counted and the fault is DT
@@ -596,6 +644,12 @@ struct Engine {
                 set.pattern[r] = -1;
                 set.obs[r] = -1;
                 set.possible[r] = 0;
+            }
+            if (chainObs[r] >= 0 && set.status[r] == FaultClass::ND) {
+                set.status[r] = FaultClass::PT;
+                set.pattern[r] = 0;
+                set.obs[r] = chainObs[r];
+                set.possible[r] = 1;
             }
         }
         simulate(0, patterns.size(), holdFunctional);
@@ -681,10 +735,11 @@ void writeOutputs(const Options &options, const Design &design, Engine &engine, 
             if (collapsed && set.rep[i] != (int)i) continue;
             const Fault &fault = set.faults[i];
             const Fault &rep = set.faults[set.rep[i]];
+            bool named = set.status[i] == FaultClass::DT || set.status[i] == FaultClass::PT;
             out << faultPath(circuit, fault) << '\t' << faultPin(circuit, fault) << '\t' << (fault.stuck ? "sa1" : "sa0")
                 << '\t' << className(set.status[i]) << '\t'
-                << (set.pattern[i] >= 0 && set.status[i] == FaultClass::DT ? std::to_string(set.pattern[i]) : "-")
-                << '\t' << (set.status[i] == FaultClass::DT ? obsName(circuit, set.obs[i]) : "-") << '\t'
+                << (set.pattern[i] >= 0 && named ? std::to_string(set.pattern[i]) : "-") << '\t'
+                << (named ? obsName(circuit, set.obs[i]) : "-") << '\t'
                 << faultPath(circuit, rep) << '\t' << faultPin(circuit, rep) << '\t' << (rep.stuck ? "sa1" : "sa0")
                 << '\n';
         }
@@ -809,16 +864,16 @@ int runFlow(const Options &options) {
     std::vector<std::string> messages;
     int differing = alignChains(circuit, messages);
     for (const std::string &message : messages) log.say("chain table: " + message);
-    facts["chain table"] = differing ? std::to_string(differing) + " cells in " + std::to_string(messages.size()) +
-                                           " chains have in_inv/out_inv that differ from the netlist shift path; "
-                                           "the netlist values are used"
-                                     : "in_inv and out_inv match the netlist shift path";
     messages.clear();
     int mismatches = checkChains(circuit, messages);
     for (const std::string &message : messages) log.say("chain check: " + message);
-    facts["chain check"] = mismatches ? std::to_string(mismatches) + " mismatches against the chain table"
-                                      : "pass: shift frame matches the chain table for every cell";
-    log.say("chain check: " + facts["chain check"]);
+    log.say("chain check: " + std::to_string(differing) + " inversion and " + std::to_string(mismatches) +
+            " order mismatches against the chain table");
+
+    // The chain table is the inversion source of the specification, so any disagreement stops the run
+    if (differing || mismatches) throw std::runtime_error("chain table does not match the netlist shift path");
+    facts["chain table"] = "in_inv and out_inv match the netlist shift path";
+    facts["chain check"] = "pass: shift frame matches the chain table for every cell";
 
     FaultSet set;
     buildFaults(circuit, set);
@@ -836,9 +891,10 @@ int runFlow(const Options &options) {
     std::vector<std::string> modules = cellModules(circuit);
     log.stage("faults");
 
-    Engine engine{options, circuit, set, log, {}, std::vector<uint8_t>(set.faults.size(), 0), {}, 0};
+    Engine engine{options, circuit, set, log, {}, std::vector<uint8_t>(set.faults.size(), 0),
+                  std::vector<int>(set.faults.size(), -1), {}, 0};
     ChainTest chainTest = makeChainTest(circuit);
-    if (!circuit.chains.empty()) engine.chainTest();
+    if (!circuit.chains.empty()) engine.chainTest(chainTest);
     log.stage("chain test");
 
     StilInfo info;
@@ -850,8 +906,10 @@ int runFlow(const Options &options) {
         StilPatterns read = readStil(options.stil, circuit);
         if (!read.hasChainTest) {
             for (int r : set.reps)
-                if (engine.byChainTest[r]) {
+                if (engine.byChainTest[r] || engine.chainObs[r] >= 0) {
                     engine.byChainTest[r] = 0;
+                    engine.chainObs[r] = -1;
+                    set.possible[r] = 0;
                     set.status[r] = FaultClass::ND;
                     set.pattern[r] = -1;
                     set.obs[r] = -1;

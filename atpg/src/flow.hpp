@@ -15,7 +15,7 @@ struct Options {
     bool holdFunctional = false;
     int randomBlocks = 2;
     int conflicts = 20000;
-    int batch = 16384;
+    int batch = 32768;
     int maxGates = 150000;
     std::string stopAfter;
     int maxBatches = -1;

@@ -147,6 +147,12 @@ namespace {
 
 std::string quoted(const std::string &name) { return "\"" + name + "\""; }
 
+// a design without clocks captures nothing, so its capture only forces _pi and strobes _po
+std::string captureProcedure(const Circuit &circuit, int clock) {
+    if (circuit.clocks.empty()) return "capture";
+    return circuit.clocks[clock].procedure;
+}
+
 std::string group(const Circuit &circuit, const std::vector<int> &ports) {
     std::string text = "'";
     for (size_t i = 0; i < ports.size(); i++) {
@@ -258,23 +264,26 @@ void writeStil(const std::string &path, const Circuit &circuit, const StilInfo &
         if (role == PortInfo::ScanMode || role == PortInfo::BistMode || role == PortInfo::Held)
             heldText += quoted(ports[p].name) + "=" + std::to_string(circuit.portInfo[p].held) + "; ";
     }
-    std::string scanEnableName;
+    std::string scanEnableShift, scanEnableCapture;
     for (size_t p = 0; p < ports.size(); p++)
-        if (circuit.portInfo[p].role == PortInfo::ScanEnable) scanEnableName = quoted(ports[p].name);
+        if (circuit.portInfo[p].role == PortInfo::ScanEnable) {
+            scanEnableShift = quoted(ports[p].name) + "=" + std::to_string(circuit.scanEnableShift) + "; ";
+            scanEnableCapture = quoted(ports[p].name) + "=" + std::to_string(circuit.scanEnableCapture) + "; ";
+        }
     std::string clocksOff;
     for (const ClockDef &clock : circuit.clocks) clocksOff += quoted(clock.port) + "=0; ";
 
     out << "Procedures {\n";
-    out << "  \"load_unload\" {\n    W \"_wft_\";\n    C { " << heldText << scanEnableName << "="
-        << circuit.scanEnableShift << "; " << clocksOff << "\"_pi\"=" << std::string(dataInputs.size(), '0')
+    out << "  \"load_unload\" {\n    W \"_wft_\";\n    C { " << heldText << scanEnableShift << clocksOff << "\"_pi\"="
+        << std::string(dataInputs.size(), '0')
         << "; }\n";
     out << "    Shift { V { \"_si\"=" << std::string(circuit.scanIns.size(), '#') << "; \"_so\"="
         << std::string(circuit.scanOuts.size(), '#') << ";";
     for (const ClockDef &clock : circuit.clocks) out << " " << quoted(clock.port) << "=P;";
     out << " } }\n  }\n";
     for (size_t k = 0; k < circuit.clocks.size(); k++) {
-        out << "  " << quoted(circuit.clocks[k].procedure) << " {\n    W \"_wft_\";\n    F { " << heldText
-            << scanEnableName << "=" << circuit.scanEnableCapture << "; }\n";
+        out << "  " << quoted(captureProcedure(circuit, (int)k)) << " {\n    W \"_wft_\";\n    F { " << heldText
+            << scanEnableCapture << "}\n";
         out << "    V { \"_pi\"=" << std::string(dataInputs.size(), '#') << "; \"_po\"="
             << std::string(dataOutputs.size(), '#') << "; " << clocksOff << "}\n";
         out << "    V {";
@@ -282,12 +291,18 @@ void writeStil(const std::string &path, const Circuit &circuit, const StilInfo &
             out << " " << quoted(circuit.clocks[j].port) << "=" << (j == k ? "P" : "0") << ";";
         out << " }\n  }\n";
     }
+    if (circuit.clocks.empty()) {
+        out << "  " << quoted(captureProcedure(circuit, 0)) << " {\n    W \"_wft_\";\n    F { " << heldText
+            << scanEnableCapture << "}\n";
+        out << "    V { \"_pi\"=" << std::string(dataInputs.size(), '#') << "; \"_po\"="
+            << std::string(dataOutputs.size(), '#') << "; }\n  }\n";
+    }
     out << "}\n\n";
 
     std::string setup;
     for (int p : dataInputs) setup += circuit.portInfo[p].heldFunctional ? '1' : '0';
-    out << "MacroDefs {\n  \"test_setup\" {\n    W \"_wft_\";\n    V { " << heldText << scanEnableName << "="
-        << circuit.scanEnableCapture << "; " << clocksOff << "\"_pi\"=" << setup << "; }\n  }\n}\n\n";
+    out << "MacroDefs {\n  \"test_setup\" {\n    W \"_wft_\";\n    V { " << heldText << scanEnableCapture << clocksOff
+        << "\"_pi\"=" << setup << "; }\n  }\n}\n\n";
 
     out << "Pattern \"_pattern_\" {\n  W \"_wft_\";\n  \"precondition\": Macro \"test_setup\";\n";
     out << "  \"pattern 0\": Call \"load_unload\" {\n";
@@ -306,7 +321,7 @@ void writeStil(const std::string &path, const Circuit &circuit, const StilInfo &
         std::string pi, po;
         for (uint8_t bit : pattern.pi) pi += bit ? '1' : '0';
         for (uint8_t bit : expected[n].po) po += bit > 1 ? 'X' : bit ? 'H' : 'L';
-        out << "  Call " << quoted(circuit.clocks[pattern.clock].procedure) << " { \"_pi\"=" << pi << "; \"_po\"=" << po
+        out << "  Call " << quoted(captureProcedure(circuit, pattern.clock)) << " { \"_pi\"=" << pi << "; \"_po\"=" << po
             << "; }\n";
         previous = &expected[n].next;
     }
@@ -395,6 +410,7 @@ StilPatterns readStil(const std::string &path, const Circuit &circuit) {
     for (size_t p = 0; p < circuit.flat.ports.size(); p++) portByName[circuit.flat.ports[p].name] = (int)p;
     std::map<std::string, int> procedureClock;
     for (size_t k = 0; k < circuit.clocks.size(); k++) procedureClock[circuit.clocks[k].procedure] = (int)k;
+    if (circuit.clocks.empty()) procedureClock[captureProcedure(circuit, 0)] = 0;
 
     // skip to the pattern block
     std::string token;

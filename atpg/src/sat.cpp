@@ -335,10 +335,8 @@ SatResult SatEngine::generate(const Fault &fault, bool relaxed, Cube *cube) {
                 L next = enc.program(c.exprs[gate.expr], input);
                 if (c.flops[gate.index].polarity) std::swap(next.one, next.zero);
                 L hold = stored(gate.index);
-                int one = enc.disj(enc.disj(enc.conj(clock.one, next.one), enc.conj(clock.zero, hold.one)),
-                                   enc.conj(next.one, hold.one));
-                int zero = enc.disj(enc.disj(enc.conj(clock.one, next.zero), enc.conj(clock.zero, hold.zero)),
-                                    enc.conj(next.zero, hold.zero));
+                int one = enc.disj(enc.conj(clock.one, next.one), enc.conj(clock.zero, hold.one));
+                int zero = enc.disj(enc.conj(clock.one, next.zero), enc.conj(clock.zero, hold.zero));
                 return {one, zero};
             }
             case GateKind::Latch: return enc.unknown();
@@ -363,7 +361,7 @@ SatResult SatEngine::generate(const Fault &fault, bool relaxed, Cube *cube) {
         goodZero_[gate.out] = value.zero;
     }
 
-    L noPulse = enc.zero();
+    L noPulse = enc.unknown();
     L stuck = fault.stuck ? enc.one() : enc.zero();
     if (stem >= 0) {
         L forced = c.clockNet[stem] ? noPulse : stuck;

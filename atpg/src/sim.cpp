@@ -1,5 +1,6 @@
 #include "sim.hpp"
 
+#include <algorithm>
 #include <atomic>
 #include <memory>
 #include <mutex>
@@ -63,11 +64,18 @@ inline V evaluate(const Circuit &circuit, const Gate &gate, const Frame &frame, 
         case GateKind::Capture: {
             const Flop &flop = circuit.flops[gate.index];
             V clock = input(0);
-            V next = runProgram(circuit.exprs[gate.expr], input);
+            bool shift = frame.mode == Mode::Shift;
+            // In shift the functional inputs read X, so a flop that takes D instead of SI loads X
+            auto pins = [&](int k) { return shift && (flop.functionalInputs >> k & 1) ? V{} : input(k); };
+            V next = runProgram(circuit.exprs[gate.expr], pins);
             if (flop.polarity) std::swap(next.one, next.zero);
+            // a flop that misses its shift pulse holds an unknown bit, since it never loaded
+            if (shift) return {clock.one & next.one, clock.one & next.zero};
+            // An unknown clock comes only from a clock fault, whose flop never loaded in shift
+            // either, so it captures an unknown bit even where D equals the loaded one.
             V hold = frame.stored[gate.index];
-            return {(clock.one & next.one) | (clock.zero & hold.one) | (next.one & hold.one),
-                    (clock.one & next.zero) | (clock.zero & hold.zero) | (next.zero & hold.zero)};
+            return {(clock.one & next.one) | (clock.zero & hold.one),
+                    (clock.one & next.zero) | (clock.zero & hold.zero)};
         }
         case GateKind::Latch: {
             if (frame.mode == Mode::Capture) return {0, 0};
@@ -109,6 +117,8 @@ FaultSimulator::FaultSimulator(const Circuit &circuit) : circuit_(circuit) {
     netStamp_.assign(circuit.netDriver.size(), 0);
     gateStamp_.assign(circuit.gates.size(), 0);
     buckets_.resize(circuit.levels + 1);
+    scanOutChain_.assign(circuit.portInfo.size(), -1);
+    for (size_t k = 0; k < circuit.chains.size(); k++) scanOutChain_[circuit.chains[k].scanOut] = (int)k;
 }
 
 void FaultSimulator::schedule(int gate) {
@@ -145,14 +155,70 @@ void FaultSimulator::observe(int gate, V value, const Frame &frame, const GoodMa
     } else {
         return;
     }
+    if (frame.mode == Mode::Shift) {
+        if (same(value, reference)) return;
+        if (g.kind == GateKind::Capture) {
+            const Flop &flop = circuit_.flops[g.index];
+            marks_.push_back({flop.chain, flop.position, value});
+        } else if (scanOutChain_[g.index] >= 0) {
+            int chain = scanOutChain_[g.index];
+            marks_.push_back({chain, (int)circuit_.chains[chain].cells.size(), value});
+        }
+        return;
+    }
     uint64_t detected = ((reference.one & value.zero) | (reference.zero & value.one)) & frame.lanes;
     uint64_t possible = (reference.one | reference.zero) & ~(value.one | value.zero) & frame.lanes;
-    if (possible) result.possible = true;
+    if (possible) {
+        result.possible = true;
+        int lane = __builtin_ctzll(possible);
+        if (result.possibleLane < 0 || lane < result.possibleLane ||
+            (lane == result.possibleLane && obs < result.possibleObs)) {
+            result.possibleLane = lane;
+            result.possibleObs = obs;
+        }
+    }
     if (!detected) return;
     int lane = __builtin_ctzll(detected);
     if (result.lane < 0 || lane < result.lane || (lane == result.lane && obs < result.obs)) {
         result.lane = lane;
         result.obs = obs;
+    }
+}
+
+// Pattern 0 unloads every bit of a chain through the disturbed point nearest scan_out. A constant there
+// shows at every strobe, so it is named at the first strobe that expects the other value. An X there makes
+// the unload X, which counts as a possible detection at the first strobe. Any other difference is left alone.
+void FaultSimulator::resolveShift(const Frame &frame, Detection &result) {
+    if (marks_.empty() || !frame.unload) return;
+    std::sort(marks_.begin(), marks_.end(), [](const ShiftMark &a, const ShiftMark &b) {
+        return a.chain != b.chain ? a.chain < b.chain : a.position > b.position;
+    });
+    uint64_t lanes = frame.lanes;
+    for (size_t i = 0; i < marks_.size(); i++) {
+        if (i && marks_[i].chain == marks_[i - 1].chain) continue;
+        const ShiftMark &mark = marks_[i];
+        const Chain &chain = circuit_.chains[mark.chain];
+        int cells = (int)chain.cells.size();
+        if (!cells) continue;
+        const std::vector<uint8_t> &expected = (*frame.unload)[mark.chain];
+        if (mark.value.one == lanes || mark.value.zero == lanes) {
+            int bit = mark.value.one == lanes ? 1 : 0;
+            if (mark.position < cells) bit ^= chain.cells[mark.position].outInv;
+            for (int j = 0; j < cells; j++) {
+                if (expected[j] == bit) continue;
+                if (result.lane < 0) {
+                    result.lane = 0;
+                    result.obs = chain.cells[cells - 1 - j].flop;
+                }
+                break;
+            }
+        } else if (~(mark.value.one | mark.value.zero) & lanes) {
+            if (!result.possible) {
+                result.possible = true;
+                result.possibleLane = 0;
+                result.possibleObs = chain.cells[cells - 1].flop;
+            }
+        }
     }
 }
 
@@ -164,10 +230,12 @@ Detection FaultSimulator::run(const Fault &fault, const Frame &frame, const Good
     }
     lowest_ = (int)buckets_.size();
     highest_ = -1;
+    marks_.clear();
     Detection result;
     uint64_t lanes = frame.lanes;
     V stuck = fault.stuck ? V{lanes, 0} : V{0, lanes};
-    V noPulse{0, lanes};
+    // a stuck clock line gives no edge, and the flops below it hold unknown bits
+    V noPulse{0, 0};
     const Circuit &c = circuit_;
     auto faultyInput = [&](const Gate &gate) {
         return [&, first = gate.first](int k) {
@@ -214,6 +282,7 @@ Detection FaultSimulator::run(const Fault &fault, const Frame &frame, const Good
         }
         bucket.clear();
     }
+    if (frame.mode == Mode::Shift) resolveShift(frame, result);
     return result;
 }
 

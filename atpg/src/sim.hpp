@@ -29,6 +29,8 @@ struct Frame {
     std::vector<V> stored;  // per flop
     uint64_t lanes = 0;
     bool observePOs = true;
+    // Shift: expected scan_out bit of each unload strobe, per chain
+    const std::vector<std::vector<uint8_t>> *unload = nullptr;
 };
 
 struct GoodMachine {
@@ -42,6 +44,8 @@ struct Detection {
     int lane = -1;     // first detecting lane
     int obs = -1;      // flop, or flops + port
     bool possible = false;
+    int possibleLane = -1;  // first lane and point where good is known and faulty is X
+    int possibleObs = -1;
 };
 
 class FaultSimulator {
@@ -56,10 +60,18 @@ private:
     std::vector<std::vector<int>> buckets_;
     uint32_t token_ = 0;
     int lowest_ = 0, highest_ = 0;
+    std::vector<int> scanOutChain_;  // per port
+
+    struct ShiftMark {
+        int chain, position;
+        V value;
+    };
+    std::vector<ShiftMark> marks_;
 
     void schedule(int gate);
     void setNet(int net, V value, const GoodMachine &good);
     void observe(int gate, V value, const Frame &frame, const GoodMachine &good, Detection &result);
+    void resolveShift(const Frame &frame, Detection &result);
 };
 
 // Deterministic parallel fault simulation of one frame: fills detections for the listed faults
