@@ -69,8 +69,13 @@ inline V evaluate(const Circuit &circuit, const Gate &gate, const Frame &frame, 
             auto pins = [&](int k) { return shift && (flop.functionalInputs >> k & 1) ? V{} : input(k); };
             V next = runProgram(circuit.exprs[gate.expr], pins);
             if (flop.polarity) std::swap(next.one, next.zero);
-            // a flop that misses its shift pulse holds an unknown bit, since it never loaded
-            if (shift) return {clock.one & next.one, clock.one & next.zero};
+            // A flop that misses its shift pulse holds an unknown bit, since it never loaded. A
+            // pulsed flop whose next bit is unknown takes its functional input, whose value in a
+            // four-state shift from power-up we cannot name: it is marked as both values, for no credit.
+            if (shift) {
+                uint64_t unknown = clock.one & ~(next.one | next.zero);
+                return {(clock.one & next.one) | unknown, (clock.one & next.zero) | unknown};
+            }
             // An unknown clock comes only from a clock fault, whose flop never loaded in shift
             // either, so it captures an unknown bit even where D equals the loaded one.
             V hold = frame.stored[gate.index];
@@ -201,6 +206,7 @@ void FaultSimulator::resolveShift(const Frame &frame, Detection &result) {
         int cells = (int)chain.cells.size();
         if (!cells) continue;
         const std::vector<uint8_t> &expected = (*frame.unload)[mark.chain];
+        if (mark.value.one & mark.value.zero & lanes) continue;
         if (mark.value.one == lanes || mark.value.zero == lanes) {
             int bit = mark.value.one == lanes ? 1 : 0;
             if (mark.position < cells) bit ^= chain.cells[mark.position].outInv;
