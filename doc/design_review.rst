@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read, P1 to P7 from the work on the cells that the layout adds (release 1.1), E1 to E5 from a reading of release 1.2's plan (spare cells and a metal-only ECO) against the requirements and the release 1.1 records, E6 to E11 from the work on release 1.2, G1 to G5 from a reading of release 1.3's plan (an 878.91 MHz grade in new base layers, with release 1.2's change in the RTL) against the requirements and the release 1.2 records, and G6 onwards from the work on release 1.3. No requirement was eased.
+Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read, P1 to P7 from the work on the cells that the layout adds (release 1.1), E1 to E5 from a reading of release 1.2's plan (spare cells and a metal-only ECO) against the requirements and the release 1.1 records, E6 to E11 from the work on release 1.2, G1 to G5 from a reading of release 1.3's plan (an 878.91 MHz grade in new base layers, with release 1.2's change in the RTL) against the requirements and the release 1.2 records, G6 to G12 from the work on release 1.3, T1 to T5 from a reading of release 1.4's plan (a capture mode, stuck-at patterns and their coverage) against the requirements, the locked limits and the release 1.3 records, and T6 onwards from the work on release 1.4. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +262,53 @@ Each row is a fault that a review found by working a concrete case through the d
      - Flat timing holds the drivers without parasitics to a list by instance name, and the slice's new synthesis named other unused full-adder carries: make signoff's flat timing failed in every session.
      - The list names the new four, each seen to drive a net with no load; flat timing still refuses any other driver without parasitics and any listed one that has them.
      - ``make flat-timing`` and ``make flat-parasitics-damaged`` (runs/29)
+   * - T1
+     - serious
+     - The integration notes drive both clocks from one source, so a pattern meant to pulse ``clk_core`` alone pulses ``clk_reg`` within 2 ns too. The register port's flops and synchronizer stages then capture instead of holding, its D-pin crossings race, and such patterns miscompare on those bits. A clock group in the capture constraints would drop the bound that sign-off keeps on crossings.
+     - Each capture pulses one clock alone, and the tester must drive the two clock pins independently in capture (specification, Scan test; integration notes, Test; the pin map). The pattern file has one capture procedure for each clock. The capture constraints bound the paths between the clocks to one period without clock latency and drop their hold check, and the pattern simulation asserts the rule on every pattern.
+     - the capture mode in both whole runs and in flat timing, and the pattern simulation with its both-clocks damaged copy (runs/31)
+   * - T2
+     - serious
+     - A slice's 820 memory inputs leave its faults that only a memory observes untestable by one capture with the memories as black boxes, and with ``bist_mode`` held low the collars' BIST side and select are untestable by any capture. Observation points on the inputs would need about 100 um2 against the 31 um2 left under the utilization ceiling.
+     - The coverage report measures the loss by class and module and the ceiling that the procedure allows, before any cure is counted.
+     - the coverage report (runs/31)
+   * - T3
+     - serious
+     - The memory models start at zero and take an unknown enable as no access, so in the pattern simulation a memory-fed bit that the generator failed to mask would compare equal, and a part with other contents would fail good dies.
+     - The pattern simulation uses memory models that start unknown and write unknown data on an unknown enable or address, and a copy of the patterns with one memory-fed bit unmasked must fail.
+     - the pattern simulation and its damaged copies (runs/31)
+   * - T4
+     - minor
+     - A possibly detected fault, whose faulty machine reads an unknown memory word, cannot pass a four-state compare, so asking every undetected fault drawn to pass would call a correct generator wrong.
+     - The faults that must pass are drawn from UD, AU and ND, and a PT fault drawn must give an unknown value or a mismatch at its named bit.
+     - the agreement runs (runs/31)
+   * - T5
+     - serious
+     - The routed top holds its eight slices as one module, so a fault planted in it lands in all eight, and a fault tied off in one slice (its ``slot_phase``) is detected through another.
+     - Each fault drawn inside a slice is planted in a renamed copy of the slice module that the drawn instance alone uses.
+     - the agreement runs (runs/31)
+   * - T6
+     - serious
+     - The first inversion table of the chain tracer took a slice's cells after the slice's own inversion, so on the 16 chains whose slice part inverts every cell was one inversion off. The scan flush, which checks each chain's total inversion alone, could not see it.
+     - The slice's cells take the inversion before the slice. The pattern generator compares the table with its own shift of every cell, and the pattern simulation checks every flop's loaded bit after each load.
+     - the generator's chain check and the pattern simulation's load check (runs/31)
+   * - T7
+     - serious
+     - The generator credited faults to the chain test on a fault-free starting state: a scan enable stuck at 0 behind an enable-hold, stuck clock lines and a stuck scan input named at a strobe whose expected value equals the stuck value. In four-state simulation those strobes are unknown or equal, so the named detection was not there.
+     - In the chain test the faulty machine starts from unknown bits: a flop's functional inputs read X in shift and a flop without a shift pulse loads X. Only a constant injected on the serial path is DT, named at the first unload strobe whose expected value differs, and the rest is PT. A stuck clock line gives an unknown capture too, never the loaded bit.
+     - the agreement runs (runs/31)
+   * - T8
+     - minor
+     - The integration notes said that every chain inverts between its pins. Each slice's chain 0 and the four top chains invert and the other 56 do not.
+     - The notes give the inversion per chain from the pin map's chain table, which the tracer writes.
+     - the pin map and the pattern simulation (runs/31)
+   * - T9
+     - minor
+     - The generator stopped with a memory fault on a netlist with no clock, the known-answer test of a redundant fault, because its pattern writer looked up the capture clock of a pattern that had none.
+     - A netlist without a clock gets one capture procedure that forces the inputs and strobes the outputs.
+     - the known-answer tests in CI (runs/31)
+   * - T10
+     - minor
+     - In an early run a net of the fault cone with no reader kept the good-machine literal of an earlier fault in the SAT encoding, and 66 faults that the final patterns detect were called redundant. A fault that the chain test possibly detects could likewise be turned from PT into UD by a later proof.
+     - Every net of the cone gets its own literal, every UD-redundant and UD-blocked fault is simulated against the final patterns in each run (none detected), and a PT fault keeps PT.
+     - the generator's run report (runs/31)

@@ -48,7 +48,7 @@ The block is a tall rectangle of 258.5 um by 628.8 um. Each ingress pipe abuts t
 Clocks and resets
 -----------------
 
-``clk_core`` must come from the same source as the pipes and the cell builders, at up to 878.91 MHz (a period of at least 1.1377 ns), the grade that the layouts are closed at, or at the specification's 830.08 MHz (1.2047 ns). The hand-off's SDC files hold 1.1377 ns; for the 830.08 MHz grade the chip's constraints set the longer period, and every port budget stays in nanoseconds. ``clk_reg`` is 200 MHz and may be asynchronous to it. In shift mode both clocks run at 100 MHz and in phase, their edges at the pins within 2 ns of each other; the shift constraints time the paths between them with that tolerance. ``rst_core_n`` and ``rst_reg_n`` are active low and are synchronized inside the block, so each must be held low for at least two edges of its own clock while that clock runs.
+``clk_core`` must come from the same source as the pipes and the cell builders, at up to 878.91 MHz (a period of at least 1.1377 ns), the grade that the layouts are closed at, or at the specification's 830.08 MHz (1.2047 ns). The hand-off's SDC files hold 1.1377 ns; for the 830.08 MHz grade the chip's constraints set the longer period, and every port budget stays in nanoseconds. ``clk_reg`` is 200 MHz and may be asynchronous to it. In shift mode both clocks run at 100 MHz and in phase, their edges at the pins within 2 ns of each other; the shift constraints time the paths between them with that tolerance. In capture each pattern pulses one of the two clocks alone (section Test). ``rst_core_n`` and ``rst_reg_n`` are active low and are synchronized inside the block, so each must be held low for at least two edges of its own clock while that clock runs.
 
 The reset sequence for functional use is the following.
 
@@ -196,7 +196,11 @@ Test
 
 The test pins, the chains and the BIST registers are listed in the pin map, ``qm_top_pin_map.rst`` in the top's hand-off folder. It is written by ``make pin-map`` from the routed top's DEF and netlist, and gives every test pin's direction, edge, layer and position, every chain's pins, length, clocks and lockup latches, the constant pins and clocks of each test mode, and the BIST run length. It refuses to be written when the DEF, the netlist and the chain tracer disagree.
 
-``scan_mode`` is held high for the whole scan test. It keeps the clock gates open and passes the reset pins straight to the logic, so both resets must be held high (inactive) while shifting. ``bist_mode`` stays low. Both clocks run at 100 MHz from one source, their rising edges within 2 ns of each other at the pins. With ``scan_en`` high, each clock edge moves every chain by one flop. Each slice has one chain of 611 flops and seven of 610, and the top chains have 139, spare flops included, so 611 shift cycles fill or empty all 68 chains at once. Every chain inverts between ``scan_in`` and ``scan_out``, since the scan flops have an inverting output. Chain 64 passes from ``clk_core`` to ``clk_reg`` and back through two lockup latches. The block has been simulated in shift only: no capture cycle and no ATPG pattern set was run.
+``scan_mode`` is held high for the whole scan test. It keeps the clock gates open and passes the reset pins straight to the logic, so both resets must be held high (inactive) while shifting. ``bist_mode`` stays low. In shift both clocks run at 100 MHz from one source, their rising edges within 2 ns of each other at the pins. With ``scan_en`` high, each clock edge moves every chain by one flop. Each slice has one chain of 611 flops and seven of 610, and the top chains have 139, spare flops included, so 611 shift cycles fill or empty all 68 chains at once. Whether a chain inverts between ``scan_in`` and ``scan_out`` depends on its flops and buffers: each slice's chain 0 and the four top chains invert, and the other 56 chains do not (the pin map's chain table). Chain 64 passes from ``clk_core`` to ``clk_reg`` and back through two lockup latches.
+
+A capture cycle sets ``scan_en`` low, forces the functional inputs, strobes the functional outputs and pulses one clock, ``clk_core`` or ``clk_reg``, never both. The tester must therefore drive the two clock pins independently during capture. Pulsed together, with their edges up to 2 ns apart, they would break hold on the paths between the clocks. The pattern file (STIL) holds one capture procedure for each clock, the load and unload procedure and the expected unload with unknown bits masked, and it was simulated on the routed netlist as handed off. The memories are black boxes in capture, and the resets are inputs like any other. The specification's section Scan test gives the whole procedure.
+
+The patterns are in the hand-off's ``test/qm_top.stil``: a chain test and 3,202 captures, 1,960,235 test cycles or 19.60 ms at 100 MHz. They were generated on the routed netlists of the hand-off, and every pattern passes a simulation of the routed top's netlist in which the memories start unknown. Their stuck-at test coverage is 88.85% of the block's 1,912,630 faults, with a fault coverage of 81.88%, and 85.21% when only the test pins serve. ``test/qm_top_coverage.rpt`` gives the coverage by class, level and module, and ``test/qm_top_faults_undetected.txt`` lists every fault that the patterns do not detect, with its class. The logic that only feeds the memories' inputs and the collars' BIST side are untestable by these patterns, so the memories' BIST run must be part of the production test.
 
 .. list-table::
    :header-rows: 1

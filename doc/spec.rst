@@ -323,7 +323,7 @@ Every test cycle is 10 ns long. Inputs change at 0 ns, outputs are strobed at 4 
 
 During shift the collars pass the functional side and the memories take a write on every shift edge from whatever the chains hold, so no memory word is known in capture. The memories are black boxes: their read data are unknown, and no pattern relies on a memory word. ``bist_mode`` stays low in capture, so the BIST side of every collar is not exercised by the patterns.
 
-The unknown values of a capture come from the memories' read data, which go straight into capture registers, and from the lockup latches, which feed only scan inputs. All other flops are on the chains, so no flop is uninitialized. The pattern generator reports any undriven net as a further source. Every unloaded bit and every strobed output that an unknown value can reach in the fault-free block is masked (X) in the pattern file. With the memories and the held clock gate enables, these sources set the ceiling of the test coverage, which the coverage report gives (section Figures).
+The unknown values of a capture come from the memories' read data, which go straight into capture registers, and from the lockup latches, which feed only scan inputs. All other flops are on the chains, so no flop is uninitialized. The pattern generator reports any undriven net as a further source. Every unloaded bit and every strobed output that an unknown value can reach in the fault-free block is masked (X) in the pattern file. With the memories and the held clock gate enables, these sources set the ceiling of the test coverage, which the pattern generator's coverage report gives.
 
 Throughput
 ----------
@@ -532,4 +532,4 @@ The workload run of the top's testbench prints these figures from the steady par
      - the longest grant-to-descriptor latency of a grant that found its grant queue empty
      - at most 11
 
-The project's own scripts measure what the sign-off command does not: utilization, channel widths and pin sides (floorplan check), insertion delay, skew and timing across both levels (flat-timing script), the SLVT share, the collar gate levels (collar script), the scan flush through all 68 chains, the four-state reset simulation and the BIST fault test. The results are kept in runs/.
+The project's own scripts measure what the sign-off command does not: utilization, channel widths and pin sides (floorplan check), insertion delay, skew and timing across both levels (flat-timing script), the SLVT share, the collar gate levels (collar script), the scan flush through all 68 chains, the four-state reset simulation, the BIST fault test, and the stuck-at patterns with their coverage and their simulation on the routed netlist. The results are kept in runs/.
