@@ -278,3 +278,21 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - slice 8 gcell edges over the adjusted capacity, each with free tracks; top 0
      - 0 / 0
      - 3,932 slice, 682 top
+   * - 31_scan_test
+     - both
+     - capture mode at both levels, whole runs recorded, and the stuck-at patterns of the routed top with their coverage (88.85%) and checks, on release 1.3's layouts
+     - +44.1 slice, +48.3 top
+     - 0
+     - +12.3 slice, +10.4 top
+     - as release 1.3
+     - 0 / 0 (top: 833 of 1,638 windows over four draws)
+     - 3,932 slice, 682 top
+   * - 32_release_1.4
+     - both
+     - release 1.4 from a clean checkout of commit 7ea17c9: make signoff under the release bars, make patterns, make pattern-checks and make handoff, SIGNOFF PASS at both levels in four modes
+     - +44.1 slice, +48.3 top
+     - 0
+     - +12.3 slice, +10.4 top
+     - as release 1.3
+     - 0 / 0
+     - 3,932 slice, 682 top
