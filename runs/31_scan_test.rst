@@ -176,3 +176,12 @@ Not checked
   first; the undetected faults drawn are simulated on 128 patterns, not all.
 * The chain test's credit is pessimistic: a fault whose four-state value cannot be named gets PT
   or none, although on a die the chain test finds it.
+* The capture rule is watched at the pins and on 225 flops (every ``clk_reg`` flop and each
+  chain's first and last), not on every flop. The damaged copy with a memory-fed bit unmasked
+  picks among flops whose D pin is wired straight to a memory's read data.
+* The generator takes ``scan_in`` as unknown in capture, although a tester holds its last shift
+  value, and models the clock gate by its Liberty kind (clock and enable or test enable), not by
+  reading its state table. A fault cone of more than 3,000 gates keeps only the paths to its 24
+  nearest observation points, and an untestable answer there leaves the fault ND. UD-blocked is
+  a label given after both SAT models fail and ignores reconvergence. The dropping passes keep
+  every DT detection, not every PT one.
