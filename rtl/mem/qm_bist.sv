@@ -1,8 +1,8 @@
 // Memory BIST engine of one slice.
-// The sequencer runs March C- with solid backgrounds on all ten memories at
-// once, then writes alternate mask bits on the two queue-state register files
-// and the remaining-copy register file and checks that the disabled bits keep
-// their value. Read data is compared in the wrappers' capture registers two
+// The sequencer runs March C- with solid backgrounds on all the slice's
+// memories at once, then writes alternate mask bits on the queue-state and
+// remaining-copy register files and checks that the disabled bits keep their
+// value. Read data is compared in the wrappers' capture registers two
 // cycles after the command leaves its flop, and each memory keeps a sticky
 // fail bit and its first failing address.
 //
@@ -15,22 +15,29 @@
 //   clk, rst_n (synchronous, active low), bist_mode, start (one-cycle pulse)
 //   done, fail (sticky until the next start or reset)
 //   mem_fail[m], mem_fail_addr[m] for m0 pool0, m1 pool1, m2 to m5 link0 to
-//     link3, m6 qstate0, m7 qstate1, m8 remain, m9 counts
+//     link3, m6 qstate0, m7 qstate1, m8 remain, m9 counts, and above 512
+//     descriptors m10 pool2, m11 pool3, m12 remain1
+//   the upper banks take the commands of pool0 and remain, and return
+//     rdata_pool2, rdata_pool3 and rdata_remain1
 //   single-port X in pool0, pool1, link0 to link3, counts:
 //     bist_X_ce, bist_X_we, bist_X_addr[7:0], bist_X_wdata, rdata_X
 //     (64 bits wide, 32 for the links)
 //   two-port Y in qstate0, qstate1, remain:
 //     bist_Y_ren, bist_Y_raddr, bist_Y_wen, bist_Y_waddr, bist_Y_wdata[63:0],
 //     bist_Y_wmask[63:0], rdata_Y[63:0] (addresses 7 bits, 6 for remain)
-module qm_bist (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            bist_mode,
-  input  logic            start,
-  output logic            done,
-  output logic            fail,
-  output logic [9:0]      mem_fail,
-  output logic [9:0][7:0] mem_fail_addr,
+module qm_bist #(
+  parameter int POOL_BANKS = 2,
+  parameter int REMAIN_BANKS = 1,
+  localparam int MEMS = (POOL_BANKS > 2 || REMAIN_BANKS > 1) ? 13 : 10
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 bist_mode,
+  input  logic                 start,
+  output logic                 done,
+  output logic                 fail,
+  output logic [MEMS-1:0]      mem_fail,
+  output logic [MEMS-1:0][7:0] mem_fail_addr,
 
   output logic            bist_pool0_ce,
   output logic            bist_pool0_we,
@@ -96,7 +103,11 @@ module qm_bist (
   output logic [5:0]      bist_remain_waddr,
   output logic [63:0]     bist_remain_wdata,
   output logic [63:0]     bist_remain_wmask,
-  input  logic [63:0]     rdata_remain
+  input  logic [63:0]     rdata_remain,
+
+  input  logic [63:0]     rdata_pool2,
+  input  logic [63:0]     rdata_pool3,
+  input  logic [63:0]     rdata_remain1
 );
 
   logic        clear;
@@ -401,6 +412,75 @@ module qm_bist (
     .fail          (mem_fail[9]),
     .fail_addr     (mem_fail_addr[9])
   );
+
+  // Upper banks
+  if (MEMS > 10) begin : g_upper
+    if (POOL_BANKS > 2) begin : g_pool2
+      qm_bist_compare #(
+        .WIDTH (64)
+      ) u_compare_pool2 (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .clear         (clear),
+        .check         (check_sram),
+        .data          (check_data),
+        .expect_odd    (check_expect_odd),
+        .mismatch_addr (compare_addr),
+        .rdata         (rdata_pool2),
+        .fail          (mem_fail[10]),
+        .fail_addr     (mem_fail_addr[10])
+      );
+    end else begin : g_no_pool2
+      assign mem_fail[10] = 1'b0;
+      assign mem_fail_addr[10] = '0;
+    end
+
+    if (POOL_BANKS > 3) begin : g_pool3
+      qm_bist_compare #(
+        .WIDTH (64)
+      ) u_compare_pool3 (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .clear         (clear),
+        .check         (check_sram),
+        .data          (check_data),
+        .expect_odd    (check_expect_odd),
+        .mismatch_addr (compare_addr),
+        .rdata         (rdata_pool3),
+        .fail          (mem_fail[11]),
+        .fail_addr     (mem_fail_addr[11])
+      );
+    end else begin : g_no_pool3
+      assign mem_fail[11] = 1'b0;
+      assign mem_fail_addr[11] = '0;
+    end
+
+    if (REMAIN_BANKS > 1) begin : g_remain1
+      qm_bist_compare #(
+        .WIDTH (64)
+      ) u_compare_remain1 (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .clear         (clear),
+        .check         (check_rf64),
+        .data          (check_data),
+        .expect_odd    (check_expect_odd),
+        .mismatch_addr (compare_addr),
+        .rdata         (rdata_remain1),
+        .fail          (mem_fail[12]),
+        .fail_addr     (mem_fail_addr[12])
+      );
+    end else begin : g_no_remain1
+      assign mem_fail[12] = 1'b0;
+      assign mem_fail_addr[12] = '0;
+    end
+  end
+
+  // Read data of banks that this configuration lacks
+  // verilator lint_off UNUSEDSIGNAL
+  logic unused_upper;
+  assign unused_upper = ^{rdata_pool2, rdata_pool3, rdata_remain1};
+  // verilator lint_on UNUSEDSIGNAL
 
   // Run status
   always_ff @(posedge clk) begin

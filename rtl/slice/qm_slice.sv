@@ -1,7 +1,7 @@
 // One slice of the queue manager: enqueue and dequeue pipelines on a two-cycle slot.
 // The slot phase flop gives the memories to the enqueue pipeline in one cycle
 // and to the dequeue pipeline in the next, and the walk after reset writes
-// every queue's state and count before traffic starts. The ten memories sit
+// every queue's state and count before traffic starts. The memories sit
 // behind their BIST collars, driven by the slice's own BIST engine.
 module qm_slice
   import qm_pkg::*;
@@ -43,6 +43,7 @@ module qm_slice
   localparam int POOL_BANKS = DESC_ENTRIES / 256;
   localparam int POOL_SLOTS = POOL_BANKS > 2 ? POOL_BANKS : 2;
   localparam int REMAIN_BANKS = (DESC_ENTRIES + 511) / 512;
+  localparam int MEMS = (POOL_SLOTS > 2 || REMAIN_BANKS > 1) ? 13 : 10;
 
   // Slot phase and walk
   logic                         deq_turn;
@@ -178,8 +179,9 @@ module qm_slice
   // BIST side
   logic                         bist_engine_done;
   logic                         bist_engine_fail;
-  logic [9:0]                   mem_fail;
-  logic [9:0][7:0]              mem_fail_addr;
+  logic [MEMS-1:0]              mem_fail;
+  logic [MEMS-1:0][7:0]         mem_fail_addr;
+  logic [2:0][63:0]             upper_rdata;
   logic [1:0]                   bist_pool_ce;
   logic [1:0]                   bist_pool_we;
   logic [1:0][7:0]              bist_pool_addr;
@@ -469,7 +471,8 @@ module qm_slice
   );
 
   qm_slice_registers #(
-    .DESC_ENTRIES (DESC_ENTRIES)
+    .DESC_ENTRIES (DESC_ENTRIES),
+    .MEMS         (MEMS)
   ) u_registers (
     .clk                (clk_core),
     .rst_n              (rst_n),
@@ -690,8 +693,8 @@ module qm_slice
     .rdata_q    (counts_rdata)
   );
 
-  // Upper halves for 1,024 descriptors, outside the BIST engine's ten memories
-  if (DESC_ENTRIES > 512) begin : g_upper
+  // Upper banks above 512 descriptors, on the BIST commands of pool0 and remain
+  if (POOL_BANKS > 2) begin : g_pool2
     qm_sram_256x64 u_pool2 (
       .clk        (clk_core),
       .bist_mode  (bist_mode),
@@ -699,13 +702,18 @@ module qm_slice
       .we         (pool_we),
       .addr       (pool_addr),
       .wdata      (enq_pool_write_data),
-      .bist_ce    (1'b0),
-      .bist_we    (1'b0),
-      .bist_addr  (8'd0),
-      .bist_wdata (64'd0),
+      .bist_ce    (bist_pool_ce[0]),
+      .bist_we    (bist_pool_we[0]),
+      .bist_addr  (bist_pool_addr[0]),
+      .bist_wdata (bist_pool_wdata[0]),
       .rdata_q    (pool_rdata[2])
     );
+    assign upper_rdata[0] = pool_rdata[2];
+  end else begin : g_no_pool2
+    assign upper_rdata[0] = '0;
+  end
 
+  if (POOL_BANKS > 3) begin : g_pool3
     qm_sram_256x64 u_pool3 (
       .clk        (clk_core),
       .bist_mode  (bist_mode),
@@ -713,34 +721,45 @@ module qm_slice
       .we         (pool_we),
       .addr       (pool_addr),
       .wdata      (enq_pool_write_data),
-      .bist_ce    (1'b0),
-      .bist_we    (1'b0),
-      .bist_addr  (8'd0),
-      .bist_wdata (64'd0),
+      .bist_ce    (bist_pool_ce[0]),
+      .bist_we    (bist_pool_we[0]),
+      .bist_addr  (bist_pool_addr[0]),
+      .bist_wdata (bist_pool_wdata[0]),
       .rdata_q    (pool_rdata[3])
     );
+    assign upper_rdata[1] = pool_rdata[3];
+  end else begin : g_no_pool3
+    assign upper_rdata[1] = '0;
+  end
 
+  if (REMAIN_BANKS > 1) begin : g_remain1
     qm_regfile_64x64 u_remain1 (
       .clk        (clk_core),
       .bist_mode  (bist_mode),
-      .ren        (remain_ren[REMAIN_BANKS-1]),
+      .ren        (remain_ren[1]),
       .raddr      (remain_raddr),
-      .wen        (remain_wen[REMAIN_BANKS-1]),
+      .wen        (remain_wen[1]),
       .waddr      (remain_waddr),
       .wdata      (remain_wdata),
       .wmask      (remain_wmask),
-      .bist_ren   (1'b0),
-      .bist_raddr (6'd0),
-      .bist_wen   (1'b0),
-      .bist_waddr (6'd0),
-      .bist_wdata (64'd0),
-      .bist_wmask (64'd0),
-      .rdata_q    (remain_rdata[REMAIN_BANKS-1])
+      .bist_ren   (bist_remain_ren),
+      .bist_raddr (bist_remain_raddr),
+      .bist_wen   (bist_remain_wen),
+      .bist_waddr (bist_remain_waddr),
+      .bist_wdata (bist_remain_wdata),
+      .bist_wmask (bist_remain_wmask),
+      .rdata_q    (remain_rdata[1])
     );
+    assign upper_rdata[2] = remain_rdata[1];
+  end else begin : g_no_remain1
+    assign upper_rdata[2] = '0;
   end
 
   // BIST engine
-  qm_bist u_bist (
+  qm_bist #(
+    .POOL_BANKS   (POOL_SLOTS),
+    .REMAIN_BANKS (REMAIN_BANKS)
+  ) u_bist (
     .clk                (clk_core),
     .rst_n              (rst_n),
     .bist_mode          (bist_mode),
@@ -804,7 +823,10 @@ module qm_slice
     .bist_remain_waddr  (bist_remain_waddr),
     .bist_remain_wdata  (bist_remain_wdata),
     .bist_remain_wmask  (bist_remain_wmask),
-    .rdata_remain       (remain_rdata[0])
+    .rdata_remain       (remain_rdata[0]),
+    .rdata_pool2        (upper_rdata[0]),
+    .rdata_pool3        (upper_rdata[1]),
+    .rdata_remain1      (upper_rdata[2])
   );
 
   always_ff @(posedge clk_core) begin

@@ -7,6 +7,7 @@
 // both take effect in WRITE_SETTLE, before the acknowledge.
 module qm_slice_registers #(
   parameter int DESC_ENTRIES = 512,
+  parameter int MEMS = 10,
   localparam int DESC_W = $clog2(DESC_ENTRIES)
 ) (
   input  logic            clk,
@@ -51,8 +52,8 @@ module qm_slice_registers #(
   input  logic            cause_no_node,
   input  logic            cause_no_desc,
   input  logic            cause_empty,
-  input  logic [9:0]      mem_fail,
-  input  logic [9:0][7:0] mem_fail_addr
+  input  logic [MEMS-1:0]      mem_fail,
+  input  logic [MEMS-1:0][7:0] mem_fail_addr
 );
 
   typedef enum logic [2:0] {
@@ -156,7 +157,7 @@ module qm_slice_registers #(
     end else if (profile_access) begin
       read_data = 32'(read_profile);
     end else if (reg_addr[11:4] == 8'h40) begin
-      for (int m = 0; m < 10; m++) begin
+      for (int m = 0; m < MEMS; m++) begin
         if (reg_addr[3:0] == 4'(m)) begin
           read_data = {mem_fail[m], 23'd0, mem_fail_addr[m]};
         end

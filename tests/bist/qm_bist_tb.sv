@@ -300,7 +300,10 @@ module qm_bist_tb;
       .bist_remain_waddr  (bist_remain_waddr),
       .bist_remain_wdata  (bist_remain_wdata),
       .bist_remain_wmask  (bist_remain_wmask),
-      .rdata_remain       (rdata_remain)
+      .rdata_remain       (rdata_remain),
+      .rdata_pool2        ('0),
+      .rdata_pool3        ('0),
+      .rdata_remain1      ('0)
     );
   end
 

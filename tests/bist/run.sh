@@ -1,5 +1,6 @@
 #!/bin/sh
-# Memory BIST unit test in Verilator: a clean run and one run per fault
+# Memory BIST tests in Verilator: the engine with one slice's ten memories, and a slice
+# built with 1,024 descriptors, each with a clean run and one run per fault
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -41,6 +42,39 @@ do
   else
     echo "FAIL ${args:-clean} (see $log)"
     grep "qm_bist_tb:" "$log" || tail -5 "$log"
+    failed=1
+  fi
+done
+# The slice at 1,024 descriptors, read back through its register port
+verilator --binary --timing -Wall -Wno-UNUSEDSIGNAL -j 4 --top qm_slice_bist_tb -Mdir "$build/slice_obj" \
+  "$root/model/fakeram_256x64.sv" \
+  "$root/model/fakeram7_256x32.sv" \
+  "$root/model/fakeregfile_128x64.sv" \
+  "$root/model/fakeregfile_64x64.sv" \
+  "$root/model/ICGx1_ASAP7_75t_R.sv" \
+  "$root/rtl/common/qm_pkg.sv" \
+  "$root/rtl/common/qm_clock_gate.sv" \
+  "$root"/rtl/mem/*.sv \
+  "$root"/rtl/slice/*.sv \
+  "$root/tests/bist/qm_slice_bist_tb.sv" > "$build/slice_build.log" 2>&1 || {
+  cat "$build/slice_build.log"
+  exit 1
+}
+
+for args in \
+  "" \
+  "+mem_fault=0,u_pool2,77,9" \
+  "+mem_fault=0,u_pool3,200,63" \
+  "+mem_fault=0,u_remain1,40,3" \
+  "+mem_mask_fault=0,u_remain1,12" \
+  "+mem_fault=0,u_link3,5,30"
+do
+  log="$build/slice_run${args:+_$(echo "$args" | tr -c 'a-z0-9_\n' '_')}.log"
+  if "$build/slice_obj/Vqm_slice_bist_tb" $args > "$log" 2>&1 && grep -q "qm_slice_bist_tb: PASS" "$log"; then
+    echo "PASS slice 1024 ${args:-clean}"
+  else
+    echo "FAIL slice 1024 ${args:-clean} (see $log)"
+    grep "qm_slice_bist_tb:" "$log" || tail -5 "$log"
     failed=1
   fi
 done
