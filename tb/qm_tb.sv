@@ -279,8 +279,7 @@ module qm_tb;
   int core_quiet_from = 0;
   int core_quiet_until = 1 << 30;
   int ready_low_until = 1 << 30;
-  int credit_ignore_from = -1;
-  int credit_ignore_until = -1;
+  int credit_quiet_from = 1 << 30;
   int flush_at = -1;
 
   // figures
@@ -532,8 +531,10 @@ module qm_tb;
         if (gnt_credit[i]) begin
           if (core_held(now)) begin
             fail($sformatf("cycle %0d: slice %0d returned a credit during reset, walk or BIST", now, i));
-          end else if (now >= credit_ignore_from && now <= credit_ignore_until) begin
-            // the scheduler has set its credits to zero for the reset
+          end else if (now >= credit_quiet_from && now <= ready_low_until) begin
+            // the scheduler set its credits to zero when it lowered rst_core_n
+            fail($sformatf("cycle %0d: slice %0d returned a credit after rst_core_n fell in cycle %0d", now, i,
+                           credit_quiet_from));
           end else begin
             credits[i]++;
             if (in_queue[i] > 0) begin
@@ -1229,11 +1230,13 @@ module qm_tb;
   // ---------------------------------------------------------------------------
   // Resets
 
-  // Core reset pulse of `length` cycles. The pin falls in cycle F, and the
+  // Core reset pulse, low at `length` edges. The pin falls in cycle F, and the
   // synchronizer and the distribution flop bring the reset to the flops at the
   // end of cycle F+3, so the outputs are judged quiet from cycle F+4 until the
-  // pin is back and the walk has run.
-  task automatic core_reset_pulse(int length, bit walk_expected);
+  // pin is back and the walk has run. The scheduler takes its credits to zero
+  // in cycle F, and again when the pin rises if count_from_rise is set, and
+  // no credit may come from cycle F until the walk's four.
+  task automatic core_reset_pulse(int length, bit walk_expected, bit count_from_rise = 1'b0);
     int fall;
     int rise;
     @(posedge clk_core);
@@ -1242,8 +1245,7 @@ module qm_tb;
       credits[s] = 0;
       in_queue[s] = 0;
     end
-    credit_ignore_from = fall;
-    credit_ignore_until = fall + CORE_RESET_EDGES - 1;
+    credit_quiet_from = fall;
     flush_at = fall + CORE_RESET_EDGES;
     core_quiet_from = fall + CORE_RESET_EDGES;
     core_quiet_until = 1 << 30;
@@ -1256,6 +1258,11 @@ module qm_tb;
     ready_low_until = walk_expected ? rise + CORE_RESET_EDGES + WALK_CYCLES - 6 : 1 << 30;
     settle();
     rst_core_n = 1'b1;
+    if (count_from_rise) begin
+      for (int s = 0; s < SLICES; s++) begin
+        credits[s] = 0;
+      end
+    end
     core_rise = rise;
     $display("core reset: pin low in cycles %0d to %0d", fall, rise - 1);
   endtask
@@ -1265,6 +1272,7 @@ module qm_tb;
   task automatic wait_walk(string what);
     wait_credits(WALK_CYCLES + 400, what);
     ready_low_until = -1;
+    credit_quiet_from = 1 << 30;
   endtask
 
   task automatic power_up(bit bist_at_start);
@@ -1445,6 +1453,57 @@ module qm_tb;
     if (latency_empty_count == 0) begin
       fail("workload: no grant found its slice's grant queue empty, so the latency was not measured");
     end
+
+    count_read_rate();
+  endtask
+
+  // One slice at its full packet rate at the specification's 1.2047 ns, with
+  // 64-byte packets, one in three copied twice, every copy granted at once, and
+  // software reading its ACCEPTED and DROPPED counts back to back. The slice
+  // must keep 298 packets per us.
+  task automatic count_read_rate();
+    localparam int RATE_SLICE = 3;
+    localparam int RATE_WINDOW = 5000;
+    logic [47:0] bitmap;
+    logic [31:0] data;
+    int first;
+    int reads;
+    real microseconds;
+    real rate;
+
+    core_period = 1.2047;
+    wait_cycles(4);
+    for (int i = 0; i < 2400; i++) begin
+      first = random_below(6);
+      bitmap = group_bits(first, random_bits());
+      if (i % 3 == 2) begin
+        bitmap |= group_bits((first + 1 + random_below(5)) % 6, random_bits());
+      end
+      offer(RATE_SLICE, make_packet(RATE_SLICE, bitmap, 64, 0, 0), 0);
+    end
+    grant_mode = GRANTS_WORKLOAD;
+    wait_cycles(300);
+
+    window_packets[RATE_SLICE] = 0;
+    window_from = cycle + 4;
+    window_to = window_from + RATE_WINDOW;
+    reads = 0;
+    while (cycle < window_to) begin
+      reg_read(slice_address(RATE_SLICE, REG_ACCEPTED + 12'(reads % QUEUES)), data);
+      reg_read(slice_address(RATE_SLICE, REG_DROPPED + 12'(reads % QUEUES)), data);
+      reads += 2;
+    end
+    offers[RATE_SLICE].delete();
+
+    microseconds = RATE_WINDOW * core_period / 1000.0;
+    rate = window_packets[RATE_SLICE] / microseconds;
+    $display("count reads: slice %0d took %0d packets in %0d cycles of %0.4f ns (%0.1f per us) with %0d count reads",
+             RATE_SLICE, window_packets[RATE_SLICE], RATE_WINDOW, core_period, rate, reads);
+    if (rate < 298.0) begin
+      fail($sformatf("count reads: slice %0d took %0.1f packets per us, below 298", RATE_SLICE, rate));
+    end
+    drain("count reads");
+    check_all_status(-1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2667,6 +2726,37 @@ module qm_tb;
     foreach (queues[i]) begin
       check_queue_counts(5, queues[i]);
     end
+
+    short_core_resets();
+  endtask
+
+  // Core resets of two edges and longer in traffic at the full grant rate. The
+  // scheduler counts every credit from the fall, or in every other reset from
+  // the rise, and after each walk spends all four of a slice in one cycle, so a
+  // credit returned while the reset was on its way would overflow the grant
+  // queue.
+  task automatic short_core_resets();
+    int lengths [8] = '{2, 2, 3, 2, 5, 2, 4, 2};
+    for (int k = 0; k < 8; k++) begin
+      enqueue_mode = ENQUEUE_WORKLOAD;
+      grant_mode = GRANTS_WORKLOAD;
+      wait_cycles(120 + random_below(40));
+      core_reset_pulse(lengths[k], 1'b1, k[0]);
+      enqueue_mode = ENQUEUE_NONE;
+      grant_mode = GRANTS_NONE;
+      wait_walk($sformatf("core reset of %0d edges", lengths[k]));
+      grant_mode = GRANTS_BURST;
+      wait_cycles(40);
+      grant_mode = GRANTS_NONE;
+      wait_idle(400, $sformatf("grant bursts after a core reset of %0d edges", lengths[k]));
+      for (int s = 0; s < SLICES; s++) begin
+        if (credits[s] != CREDITS) begin
+          fail($sformatf("slice %0d holds %0d credits after a core reset of %0d edges", s, credits[s], lengths[k]));
+        end
+      end
+      check_all_status(-1);
+    end
+    drain("after short core resets");
   endtask
 
   // ---------------------------------------------------------------------------

@@ -90,6 +90,7 @@ module qm_enqueue
   output logic [2:0][DESC_W-1:0] busy_desc
 );
 
+  localparam int COUNT_WAIT_SLOTS = 23;
   localparam int NODE_DESC_LSB = NODE_W;
   localparam int NODE_GROUP_LSB = NODE_W + DESC_W;
   localparam int NODE_BITS_LSB = NODE_W + DESC_W + 3;
@@ -118,6 +119,8 @@ module qm_enqueue
   logic [2:0]               next_group;
   logic                     move_packet;
   logic                     take_count;
+  logic [4:0]               count_waited;
+  logic                     count_due;
   enqueue_op_t              next_kind;
   logic                     vacate;
   logic                     packet_valid_next;
@@ -195,9 +198,22 @@ module qm_enqueue
     end
   end
 
-  // Slot use: a count register read wins the slot over the packet
-  assign take_count = deq_turn && count_read_request;
-  assign move_packet = deq_turn && run && packet_valid && !count_read_request;
+  // Slot use
+  // A count read takes a slot that the input register leaves empty. It takes
+  // the slot from a packet only after waiting COUNT_WAIT_SLOTS slots, so that
+  // reads use at most one slot in 24 and a slice keeps 298 packets per us at
+  // 830.08 MHz with one copy in three.
+  assign count_due = count_waited == 5'(COUNT_WAIT_SLOTS);
+  assign take_count = deq_turn && count_read_request && (!(run && packet_valid) || count_due);
+  assign move_packet = deq_turn && run && packet_valid && !take_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_waited <= '0;
+    end else if (deq_turn) begin
+      count_waited <= (count_read_request && !take_count) ? count_waited + 5'd1 : '0;
+    end
+  end
 
   always_comb begin
     next_kind = OP_NONE;
@@ -248,8 +264,8 @@ module qm_enqueue
   end
 
   // Ready for the next edge: the register is free, or its last move happens
-  // on that edge. The count request only changes on move edges, so its value
-  // now is its value then.
+  // on that edge. The count request and its wait only change on move edges,
+  // so their values now are their values then.
   assign packet_valid_next = take || (packet_valid && !vacate);
   assign pending_next = take ? in_nonempty : (move_packet ? packet_pending & ~lowest : packet_pending);
   assign single_next = (pending_next & (pending_next - 1'b1)) == '0;
@@ -258,7 +274,7 @@ module qm_enqueue
     if (!rst_n) begin
       enq_ready <= 1'b0;
     end else begin
-      enq_ready <= run && (!packet_valid_next || (!deq_turn && single_next && !count_read_request));
+      enq_ready <= run && (!packet_valid_next || (!deq_turn && single_next && !(count_read_request && count_due)));
     end
   end
 
@@ -435,5 +451,8 @@ module qm_enqueue
   // Slot rules
   a_move_on_turn : assert property (@(posedge clk) disable iff (!rst_n) desc_alloc |-> desc_ready_valid);
   a_take_when_free : assert property (@(posedge clk) disable iff (!rst_n) take |-> !packet_valid || vacate);
+
+  // A count read never waits longer than its bound
+  a_count_wait : assert property (@(posedge clk) disable iff (!rst_n) count_waited <= 5'(COUNT_WAIT_SLOTS));
 
 endmodule

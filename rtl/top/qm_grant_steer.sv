@@ -8,6 +8,7 @@ module qm_grant_steer (
   output logic [7:0][3:0]     slice_gnt_valid,
   output logic [31:0]         slice_gnt_queue,
   input  logic [7:0]          slice_credit,
+  input  logic                credit_enable,
   output logic [7:0]          gnt_credit
 );
 
@@ -52,6 +53,6 @@ module qm_grant_steer (
     end
   end
 
-  assign gnt_credit = credit_q;
+  assign gnt_credit = credit_q & {8{credit_enable}};
 
 endmodule

@@ -5,7 +5,8 @@ module qm_reset_tree (
   input  logic       scan_mode,
   output logic       south_rst_n,
   output logic       north_rst_n,
-  output logic [3:0] row_rst_n
+  output logic [3:0] row_rst_n,
+  output logic       credit_enable
 );
 
   logic       core_rst_sync_n;
@@ -29,6 +30,11 @@ module qm_reset_tree (
     north_reset_q <= core_rst_sync_n;
     row_reset_q   <= {4{core_rst_sync_n}};
   end
+
+  // Credits stop combinationally when the pin falls, because the scheduler
+  // takes its count to zero in that cycle, and stay stopped until the
+  // retimed reset holds the credit register.
+  assign credit_enable = rst_core_n && core_rst_sync_n;
 
   // Scan control
   assign south_rst_n = scan_mode ? rst_core_n : south_reset_q;

@@ -93,6 +93,7 @@ module qm_top (
   logic [7:0][3:0]  slice_gnt_valid;
   logic [31:0]      slice_gnt_queue;
   logic [7:0]       slice_credit;
+  logic             credit_enable;
   logic [7:0]       slice_deq_valid;
   logic [7:0][63:0] slice_deq_desc;
 
@@ -122,12 +123,13 @@ module qm_top (
 
   // Resets
   qm_reset_tree u_core_reset (
-    .clk_core    (clk_core),
-    .rst_core_n  (rst_core_n),
-    .scan_mode   (scan_mode),
-    .south_rst_n (south_rst_n),
-    .north_rst_n (north_rst_n),
-    .row_rst_n   (row_rst_n)
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .scan_mode     (scan_mode),
+    .south_rst_n   (south_rst_n),
+    .north_rst_n   (north_rst_n),
+    .row_rst_n     (row_rst_n),
+    .credit_enable (credit_enable)
   );
 
   qm_reset_sync u_reg_reset (
@@ -147,6 +149,7 @@ module qm_top (
     .slice_gnt_valid (slice_gnt_valid),
     .slice_gnt_queue (slice_gnt_queue),
     .slice_credit    (slice_credit),
+    .credit_enable   (credit_enable),
     .gnt_credit      (gnt_credit)
   );
 
