@@ -58,7 +58,7 @@ The reset sequence for functional use is the following.
 4. When its walk ends, a slice raises ``enq_ready`` and returns four credits on ``gnt_credit``, one per slot. INIT_DONE shows which slices have finished.
 5. Write the threshold table and queue profiles if the reset values (every threshold at its maximum, every queue on profile 0) are not wanted.
 
-The scheduler must take its credits to zero whenever it asserts ``rst_core_n``, because a core reset discards the grant queues.
+The scheduler must take its credits to zero whenever it asserts ``rst_core_n``, because a core reset discards the grant queues. The scheduler drives ``rst_core_n`` from a ``clk_core`` register, and the pin must settle within 240 ps of the clock edge (Top budgets). ``gnt_credit`` then stays low from the cycle in which the pin falls until each slice's walk returns its four credits, for a reset of any length, so a scheduler that takes its count to zero in that cycle holds exactly four credits a slice after every core reset.
 
 Top budgets
 -----------
@@ -88,6 +88,10 @@ The block's port budgets are the requirements', counted from the mean clock arri
      - 2,000
      - 2,964
      - 2,964
+   * - core reset (``rst_core_n``), to ``gnt_credit`` (660 outside) and to its synchronizer
+     - 240
+     - 201.7 and 861.7
+     - 268.7 and 928.7
    * - test and status pins, func and bist: half the period
      - 568.9 (602.4 at 1,204.7)
      - 532.9

@@ -17,7 +17,7 @@ Clocks and resets
      - core clock, up to 878.91 MHz (period 1137.7 ps, the faster grade that the layouts are closed at from release 1.3) or at the specification's 830.08 MHz (period 1204.7 ps) in modes func and bist, 100 MHz in shift
    * - ``rst_core_n``
      - in
-     - core reset, active low, asynchronous at the pin
+     - core reset, active low, asynchronous at the pin; stops ``gnt_credit`` in the cycle in which it falls if it arrives within 240 ps of the ``clk_core`` edge
    * - ``clk_reg``
      - in
      - register port clock, 200 MHz, asynchronous to ``clk_core``
@@ -25,18 +25,18 @@ Clocks and resets
      - in
      - register port reset, active low, asynchronous at the pin
 
-Each reset passes through a two-flop synchronizer in its own domain and is then used synchronously. The register port's logic samples the synchronized reset at the third edge of ``clk_reg`` after its pin changes. The core reset passes one more flop on its way up the spine, so the spine and slices sample it at the fourth edge of ``clk_core`` after the pin changes. Registered outputs show their reset values from that edge on, and leave them from the same edge after the pin rises. A reset therefore needs its clock running.
+Each reset passes through a two-flop synchronizer in its own domain and is then used synchronously. The register port's logic samples the synchronized reset at the third edge of ``clk_reg`` after its pin changes. The core reset passes one more flop on its way up the spine, so the spine and slices sample it at the fourth edge of ``clk_core`` after the pin changes. Registered outputs show their reset values from that edge on, and leave them from the same edge after the pin rises. A reset therefore needs its clock running. ``gnt_credit`` is the exception: it is gated by the pin and by the synchronizer's output, so it is low from the cycle in which ``rst_core_n`` falls.
 
 Every port that accepts a transfer refuses it while the logic behind it is in reset. ``enq_ready`` is low, grants are ignored and no credit is returned during a core reset, and ``reg_ack`` stays low during a register port reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset clears every queue, both free lists, the grant queues, the credit counters, the drop-cause counters, the BIST results, the threshold table (to its reset value) and the queue profiles. Descriptors in flight are lost and no release is sent for them. After the reset each slice runs an initialization walk of 256 cycles, which writes every queue's head, tail, occupancy and copy count and clears every accepted and dropped count. During the walk ``enq_ready`` stays low, grants are ignored and slice register accesses wait. When its walk ends, each slice raises ``enq_ready`` and returns four credits on ``gnt_credit``, one per slot. The scheduler must take its credits to zero whenever it asserts ``rst_core_n``.
+A core reset clears every queue, both free lists, the grant queues, the credit counters, the drop-cause counters, the BIST results, the threshold table (to its reset value) and the queue profiles. Descriptors in flight are lost and no release is sent for them. After the reset each slice runs an initialization walk of 256 cycles, which writes every queue's head, tail, occupancy and copy count and clears every accepted and dropped count. During the walk ``enq_ready`` stays low, grants are ignored and slice register accesses wait. When its walk ends, each slice raises ``enq_ready`` and returns four credits on ``gnt_credit``, one per slot. No credit is returned from the cycle in which ``rst_core_n`` falls until then, whatever the reset's length. The scheduler must take its credits to zero whenever it asserts ``rst_core_n``, in the cycle in which the pin falls or in any cycle up to the end of the walk, and then holds exactly four credits a slice.
 
 The core takes no register request for the first 16 cycles after its reset, so that an acknowledge already on its way to the register side withdraws its request first. A register access that the core had taken but not finished when the core reset came is taken again after the reset and performed once more. It was never acknowledged, so the master sees exactly one acknowledge. An access that was already acknowledged is never repeated.
 
-The walk waits while ``bist_mode`` is high. Register accesses are held only during the reset itself and while a walk is actually running, so BIST can be started and its results read with ``bist_mode`` high from power-up.
+The walk waits while ``bist_mode`` is high. Slice register accesses are held during the reset and while a walk is actually running, and spine register accesses only during the reset and its 16 settling cycles, so BIST can be started and its results read with ``bist_mode`` high from power-up.
 
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -78,7 +78,7 @@ Enqueue (one port per slice)
    * - 87:40
      - destination bitmap; fanout group g (0 to 5) is bits 8g+47 to 8g+40 of the word
 
-A transfer happens at a rising edge where valid and ready are both high. The input register holds one packet until its last copy moves on to admission, one copy per slot. ``enq_ready`` is high when the register is empty, or when its packet's last copy moves on at the next edge, so a transfer can coincide with that move. It is low while the held packet still has a copy to move after the next edge. It is also low for one slot while a register read of the count memory uses the enqueue slot, during reset and the walk, and while ``bist_mode`` is high.
+A transfer happens at a rising edge where valid and ready are both high. Until the transfer, the pipe may lower ``enq_valid`` or change ``enq_data``. The input register holds one packet until its last copy moves on to admission, one copy per slot. ``enq_ready`` is high when the register is empty, or when its packet's last copy moves on at the next edge, so a transfer can coincide with that move. It is low while the held packet still has a copy to move after the next edge. A packet with more than one copy that is refused whole leaves the input register at the edge of its slot, and ``enq_ready`` rises in the cycle after that edge. ``enq_ready`` is also low during reset and the walk, while ``bist_mode`` is high, and for a slot that a read of ACCEPTED or DROPPED takes from a held packet (section Slice registers).
 
 Copies
 ~~~~~~
@@ -99,7 +99,7 @@ Each queue has a profile (0 to 7), and each profile has a threshold for each dro
 * the queue's byte occupancy plus the packet's length is at most the threshold of the queue's profile and the packet's drop precedence, and
 * a link node is free.
 
-The first condition is evaluated without wrap: a threshold below the length refuses the copy, and a threshold of 0 refuses every copy of that precedence with a non-zero length (a zero-length copy into an empty queue is accepted). An accepted copy adds its length to the queue's occupancy and one to its copy count. A refused copy changes nothing in the queue.
+The first condition is evaluated without wrap: a threshold below the length refuses the copy, and a threshold of 0 refuses every copy of that precedence with a non-zero length (a zero-length copy is accepted while the queue's occupancy is 0). An accepted copy adds its length to the queue's occupancy and one to its copy count. A refused copy changes nothing in the queue.
 
 Back-to-back copies to one queue see each other, so admission always uses the occupancy that includes every earlier accepted copy and every earlier dequeue.
 
@@ -109,7 +109,9 @@ Whole-packet refusals
 * A packet whose bitmap is zero is refused in one slot. Its pointer is released and the EMPTY_BITMAP drop-cause counter is incremented.
 * A packet that finds no free descriptor in its first slot is refused in that slot. Its pointer is released and the NO_DESCRIPTOR counter is incremented.
 
-Neither touches a queue or the per-queue counts.
+A packet with an empty bitmap counts as EMPTY_BITMAP even when no descriptor is free. Neither refusal touches a queue or the per-queue counts.
+
+A descriptor or link node freed by a dequeue or a refusal is free for a packet transferred from the cycle after the dequeue's descriptor is on its lane, or after the release. Whether a packet transferred in the five cycles before gets it is free.
 
 Per-queue counts
 ~~~~~~~~~~~~~~~~
@@ -138,6 +140,8 @@ The pipe always accepts a release. A buffer is released at most once, and only w
 * a packet all of whose copies are refused is released when its last copy is refused;
 * a packet with an accepted copy is never released here. Its buffer is freed by the cell builder when it sees the last-copy flag on the dequeue that takes the remaining count to zero.
 
+Releases of different packets may leave in any order.
+
 A dequeue never takes a copy of a packet whose copies are still being admitted. A grant whose queue's head copy belongs to such a packet returns a descriptor with the empty flag set and leaves the queue unchanged, and the scheduler grants the queue again later. This keeps a later refusal from taking the count to zero after a copy has left, which would release a buffer that a cell builder is still reading. A packet stays in this state from its first copy until two slots after its last copy (at most 16 cycles after the enqueue transfer).
 
 Grants and credits
@@ -162,7 +166,7 @@ Grants and credits
      - out
      - bit i pulses for one cycle for each credit that slice i returns
 
-The scheduler holds four credits per slice, starts from zero at every core reset, spends one on each grant and gets one back on each ``gnt_credit`` pulse. Up to four grants in one cycle may name the same slice. They enter the slice's four-entry grant queue in lane order (lane 0 first) and are served in that order. A slice starts at most one dequeue per slot and returns the credit when the grant leaves its grant queue, so at most one credit per slot.
+The scheduler holds four credits per slice, starts from zero at every core reset, spends one on each grant and gets one back on each ``gnt_credit`` pulse. Up to four grants in one cycle may name the same slice. They enter the slice's four-entry grant queue in lane order (lane 0 first) and are served in that order. A slice starts at most one dequeue per slot and returns the credit when the grant leaves its grant queue, so at most one credit per slot. A grant on the ``gnt`` ports in cycle c that finds its grant queue empty returns its credit in cycle c+4, or c+5 when it waits for its slice's dequeue phase.
 
 A grant that arrives when its slice's grant queue is full (the scheduler granted without a credit) is discarded. No descriptor and no credit is returned for it, and the sticky GRANT_OVERFLOW bit of the slice's status register is set.
 
@@ -270,7 +274,7 @@ Spine registers (bits 15:12 = 0)
      - bits 7:0, slice i has finished its walk
    * - 0x003
      - BIST_CTRL
-     - WO
+     - WO, reads 0
      - writing bit 0 as 1 while ``bist_mode`` is high starts BIST in every slice; ignored otherwise
    * - 0x004
      - BIST_STATUS
@@ -340,7 +344,7 @@ Slice registers (bits 15:12 = i + 1)
      - RO
      - memory m (table below): bit 31 failed, bits 7:0 first failing address
 
-The drop-cause counters are 32 bits and wrap. A read of ACCEPTED or DROPPED uses the next enqueue slot, so ``enq_ready`` is low for that slot. A new threshold or profile applies to every copy admitted from the second cycle after the write's acknowledge has been raised in the core. Its effect on a copy admitted while the write is in flight is free.
+The drop-cause counters are 32 bits and wrap. A read of ACCEPTED or DROPPED uses an enqueue slot of its slice: the first that finds the slice's input register empty, or else the 24th after the read reaches the slice, which it takes from the held packet, with ``enq_ready`` low for that slot. Reads thus take at most one slot in 24 from packets. A new threshold or profile applies to every copy admitted from the second cycle after the write's acknowledge has been raised in the core. Its effect on a copy admitted while the write is in flight is free.
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +367,12 @@ The drop-cause counters are 32 bits and wrap. A read of ACCEPTED or DROPPED uses
    * - 9
      - accepted and dropped counts
      - fakeram_256x64
+   * - 10, 11
+     - descriptor pool, banks 2 and 3, with more than 512 and more than 768 descriptors
+     - fakeram_256x64
+   * - 12
+     - remaining copies, second bank, with more than 512 descriptors
+     - fakeregfile_64x64
 
 Release 1.2 makes GRANT_OVERFLOW write-one-to-clear and adds CONTROL. Release 1.1 and its layout, on which release 1.2's layout is built, lack both: there STATUS is read-only, GRANT_OVERFLOW is cleared only by a core reset, and 0x003 names no register.
 
@@ -403,6 +413,6 @@ Test ports
 BIST
 ~~~~
 
-The tester holds the functional ports idle, raises ``bist_mode`` and writes BIST_CTRL. Every slice then runs March C- on its ten memories at once at ``clk_core``, followed by a masked-write pass on the three masked memories: inverted data is written with every other mask bit disabled, once for the even and once for the odd bits, and the disabled bits must keep their old value. A slice's run takes about 3,100 cycles. ``bist_done`` rises when every slice has finished, and ``bist_fail`` with it if any memory failed. Both stay until the next start or core reset. BIST_RESULT names the failing memory and its first failing address.
+The tester holds the functional ports idle, raises ``bist_mode`` and writes BIST_CTRL. Every slice then runs March C- on all its memories at once at ``clk_core``, followed by a masked-write pass on the masked memories: inverted data is written with every other mask bit disabled, once for the even and once for the odd bits, and the disabled bits must keep their old value. A slice's run takes about 3,100 cycles. ``bist_done`` rises when every slice has finished. ``bist_fail`` rises as soon as a slice finds a fault and is valid once ``bist_done`` is high. Both stay until the next start or core reset. BIST_RESULT names the failing memory and its first failing address.
 
 While ``bist_mode`` is high, ``enq_ready`` is low and grants are ignored. A BIST run destroys the memories' contents, so a core reset must follow before functional use. The walk after that reset waits until ``bist_mode`` is low.

@@ -163,7 +163,7 @@ Slice memories
      - 31:0, 63:32
      - accepted copies, dropped copies
 
-The widths follow from the sizes. A queue holds at most the 768 free nodes, so the copy count needs 10 bits. Its occupancy is at most 768 x 2,047 = 1,572,096 bytes, which fits in 21 bits. The descriptor index takes 9 bits for the 512 descriptors that ``DESC_ENTRIES`` sets. The parameter accepts 256 to 1,024 entries with one pool bank per 256, and 512 is the value built.
+The widths follow from the sizes. A queue holds at most the 768 free nodes, so the copy count needs 10 bits. Its occupancy is at most 768 x 2,047 = 1,572,096 bytes, which fits in 21 bits. The descriptor index takes 9 bits for the 512 descriptors that ``DESC_ENTRIES`` sets. The parameter accepts 256 to 1,024 entries with one pool bank per 256, and a second remaining-copy bank above 512, and 512 is the value built.
 
 Every queue owns a dummy tail node, so an enqueue is one link write. The copy is written into the queue's tail node, which is pointed at a newly allocated node, and the new node becomes the tail. A queue is empty when head equals tail. After reset the initialization walk sets queue q to head = tail = node q with occupancy and copy count 0, and clears the count words. Nodes 256 to 1,023 are then free. The descriptor and node free lists are bitmaps in flip-flops, and a find-first-set allocator holds the next free index ready one slot ahead.
 
@@ -204,7 +204,7 @@ threshold  length  headroom   borrow  result
 1,499      1,500   2,097,151  1       refused
 1,500      1,500   0          0       accepted
 0          64      2,097,088  1       refused
-0          0       0          0       accepted (empty queue only)
+0          0       0          0       accepted (occupancy 0 only)
 =========  ======  =========  ======  ============================
 
 A refused copy, or one that finds no free node, writes nothing to the queue and decrements the remaining-copy byte. Whole-packet refusals (empty bitmap, no free descriptor) take one slot and are released at once, as the Moguer-QM interface describes (section Enqueue, Whole-packet refusals). Each copy, accepted or refused, adds one to its queue's accepted or dropped count through the one incrementer.
@@ -259,21 +259,21 @@ The rule exists because of this case (review S1). A six-group packet has copy 1 
 Register port and resets
 ------------------------
 
-The register port is a four-phase request and acknowledge in ``clk_reg`` (Moguer-QM interface, section Register port). The request crosses into ``clk_core`` through a two-flop synchronizer, with address and data held stable and qualified by it. The core captures address and data when it takes the request, performs the access on the register bus and raises a done level, which crosses back. The ``clk_reg`` side then raises ``reg_ack`` from its own flop, holds it until ``reg_req`` falls and withdraws the request to the core, so that an acknowledged access is never repeated. The core holds a busy level from taking a request until it has seen the request fall, and the ``clk_reg`` side takes a new request only when the crossed busy level is low (review R4). Address bits 15:12 select the spine or a slice, and the spine passes a slice access down the register bus as a one-cycle request. A read of the count memory waits for the next enqueue slot.
+The register port is a four-phase request and acknowledge in ``clk_reg`` (Moguer-QM interface, section Register port). The request crosses into ``clk_core`` through a two-flop synchronizer, with address and data held stable and qualified by it. The core captures address and data when it takes the request, performs the access on the register bus and raises a done level, which crosses back. The ``clk_reg`` side then raises ``reg_ack`` from its own flop, holds it until ``reg_req`` falls and withdraws the request to the core, so that an acknowledged access is never repeated. The core holds a busy level from taking a request until it has seen the request fall, and the ``clk_reg`` side takes a new request only when the crossed busy level is low (review R4). Address bits 15:12 select the spine or a slice, and the spine passes a slice access down the register bus as a one-cycle request. A slice access is a one-cycle ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held until the slice answers with a one-cycle ``reg_ack``, with ``reg_rdata`` valid in that cycle. At a slice's own ports the race rules of GRANT_OVERFLOW and of table writes hold with its ``gnt_valid`` and this bus in place of the top's ports. The slice is handed off as a hardened partition, and the 1,024-descriptor configuration builds only with the slice as top. A read of the count memory waits for an enqueue slot that the input register leaves empty, and takes one from a held packet only after 23 slots (section Throughput).
 
 Each reset is synchronized in its own domain and then used synchronously. No port accepts a transfer while the logic behind it is in reset.
 
-* A core reset alone clears the queues, free lists, grant queues, credits, drop-cause counters and BIST results, returns the threshold and profile tables to their reset values and starts the initialization walk of 256 cycles. During the reset and the walk ``enq_ready`` is low, grants are ignored, no credit is returned and no register access completes. At the end of its walk each slice returns four credits, one per slot. An access the core had taken but not finished is taken again after the reset and performed once more. It was not acknowledged before, so the master sees one acknowledge. The acknowledge of an access that was already acknowledged is held by the ``clk_reg`` flop, so it is neither dropped early nor repeated.
+* A core reset alone clears the queues, free lists, grant queues, credits, drop-cause counters and BIST results, returns the threshold and profile tables to their reset values and starts the initialization walk of 256 cycles. During the reset and the walk ``enq_ready`` is low, grants are ignored, no credit is returned and no slice register access completes. The credits stop in the cycle in which the pin falls: ``gnt_credit`` is gated by the pin and by the synchronizer's output until the retimed reset holds the spine's credit register, so a scheduler that takes its count to zero in that cycle ends every core reset holding four credits a slice. At the end of its walk each slice returns four credits, one per slot. An access the core had taken but not finished is taken again after the reset and performed once more. It was not acknowledged before, so the master sees one acknowledge. The acknowledge of an access that was already acknowledged is held by the ``clk_reg`` flop, so it is neither dropped early nor repeated.
 * A register port reset alone drops ``reg_ack`` and any request not yet acknowledged. The core side is not reset. The busy synchronizer resets to busy, so no new request is taken until the core has finished the dropped one and seen its request fall. A request in the first ``clk_reg`` cycle after the reset is acknowledged with its own data.
 
-The walk waits while ``bist_mode`` is high, with ``enq_ready`` and the credits held, because the collars would otherwise discard its writes (review R8). Register accesses are held only during the reset and while the walk actually runs. BIST can therefore be started and read with ``bist_mode`` high from power-up (review S2).
+The walk waits while ``bist_mode`` is high, with ``enq_ready`` and the credits held, because the collars would otherwise discard its writes (review R8). Slice register accesses are held during the reset and while the walk actually runs, and spine register accesses during the reset and its 16 settling cycles. BIST can therefore be started and read with ``bist_mode`` high from power-up (review S2).
 
 Release 1.2 adds two slice register functions, which release 1.1 and its layout lack (Moguer-QM interface, section Register port, Slice registers). A STATUS write with bit 3 set clears GRANT_OVERFLOW, and CONTROL bit 23 refuses every copy as a threshold refusal does. Both are decoded in the access sequence's WRITE_SETTLE state, a cycle after a table write takes effect and a cycle before the slice acknowledges. The refuse-all bit is bit 23 because the read data bits above the threshold table's 21 had the most setup slack in the base layout (155 to 176 ps, against 86 to 121 ps for bits 0 to 20), and bit 23 the most, which the ECO's read-back gates spend. The clear is a one-cycle pulse into the dequeue pipeline's overflow flop, where an overflow in the same cycle wins. The refuse bit is a flop that is ORed into the admission borrow register beside the headroom, so the one-cycle admission loop is unchanged. A core reset clears both. Release 1.2's layout took the change as a metal-only ECO on spare cells, with the RTL and bench of release 1.1 frozen and the change kept as patches beside them. From release 1.3 the change is part of the RTL and the bench (section RTL freeze record).
 
 BIST
 ----
 
-Each slice has a BIST engine that tests its ten macros at once at ``clk_core``, and all slices run together. It runs March C- with solid backgrounds on all ten macros, on both ports of the two-port macros and with full masks. A masked-write pass on the three masked macros (both queue-state banks and the remaining copies) follows. It writes inverted data with every other mask bit disabled, first the even bits and then the odd ones, and checks that the disabled bits kept their value. March C- alone writes only full masks, so a mask bit stuck enabled would pass it (review S3).
+Each slice has a BIST engine that tests all its macros at once at ``clk_core``, and all slices run together. It runs March C- with solid backgrounds on every macro, on both ports of the two-port macros and with full masks. A masked-write pass on the masked macros (both queue-state banks and the remaining copies) follows. Above 512 descriptors the added pool banks and the second remaining-copy bank take the commands of pool bank 0 and of the first remaining-copy bank, and report as BIST_RESULT memories 10 to 12. It writes inverted data with every other mask bit disabled, first the even bits and then the odd ones, and checks that the disabled bits kept their value. March C- alone writes only full masks, so a mask bit stuck enabled would pass it (review S3).
 
 March C- takes 10 operations per word, and the masked pass 4 per word of the 128-word macros. A run therefore takes 10 x 256 + 4 x 128 = 3,072 cycles plus a few for control, about 3,100 cycles or 3.7 us.
 
@@ -343,6 +343,10 @@ A slice takes one enqueue copy and one dequeue per slot, 830.08 / 2 = 415 M/s of
      - 4/3
    * - packet rate of a slice, 415 / (4/3)
      - 311 M/s, at least 298
+   * - with count reads taking at most one slot in 24, 415 x 23/24 / (4/3)
+     - 298.3 M/s
+
+A read of ACCEPTED or DROPPED needs an enqueue slot, because the counts sit behind the slice's one incrementer. It takes a slot that the input register leaves empty, and takes one from a held packet only after waiting 23 slots. Back-to-back reads could otherwise take one slot in 22.4 (a read every 53.9 ns), which left 297.3 M/s in the bench. With the wait, a read costs a packet at most one slot in 24, so the slice keeps 298 M/s under any register traffic, and the bench measures 304.5 M/s with back-to-back reads at 1.2047 ns (runs/33).
 
 Four grant lanes at 830 MHz carry 3,320 M/s (3,516 M/s at 878.91 MHz), which is one grant per slot for each of the eight slices. A credit spends about six cycles in its loop, so four credits allow about 0.67 grants per cycle against the 0.5 that one dequeue per slot needs (review R6).
 
@@ -467,6 +471,10 @@ The top's budgets are those of its neighbours, and stay in nanoseconds at either
      - 2,000
      - 2,964
      - 2,964
+   * - core reset ``rst_core_n``, to ``gnt_credit`` (660 ps outside) and to its synchronizer
+     - 240
+     - 202 and 862
+     - 269 and 929
    * - test and status pins, func and bist (50% of the period)
      - 569 (602 at 1.2047 ns)
      - 533
@@ -475,6 +483,8 @@ The top's budgets are those of its neighbours, and stay in nanoseconds at either
      - 3,000
      - 6,964
      - 6,964
+
+The core reset stops ``gnt_credit`` through one gate in the cycle in which it falls (section Register port and resets), so it must arrive by 240 ps, well before the grants' 660 ps, and the path from its pin to ``gnt_credit`` keeps 202 ps inside at the faster grade. Of these the gate, the port buffers and the wire take about 120 ps at SS, and the spread between the early and late clock arrival at the reference register, which a path from port to port does not share, takes about 60 ps (runs/33).
 
 The slice budgets follow from these, and from what the top adds between its pins and the slice's. The enqueue and release pins of a slice abut the top's own pins, so the slice keeps the top's 540 ps and adds the top's port buffer, its wire, and the top's later mean clock arrival. Release 1.2's routed top spent 39 ps in the port buffer of its worst enqueue input, and its mean arrival at the registers was 16 ps later than the slices' own (the slice's clock pin plus the slice's mean insertion), so the slice budget is 600 ps (540, 40 for the buffer and 20 for the wire and the later mean). Release 1.2 gave 40 ps in all (580), which the top exceeded by 37 ps with a hold buffer on that input behind its port buffer. For hold, the slice's enqueue inputs take a minimum input delay of -25 ps: at FF the top's mean arrival and port buffer put an enqueue input at the slice's pin within a few ps of the slice's hold window, which release 1.2's top met with that hold buffer, and the slice now holds those 25 ps inside, on the loads that need them (section Hold repair targets). The other slice pins connect to a spine register across up to 550 um of spine wire, which takes the same time at either clock.
 
