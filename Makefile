@@ -28,6 +28,7 @@ SLICE_SDC   = $(wildcard constraints/slice/*.sdc)
 include tools/flow.mk
 
 .PHONY: synth-slice floorplan-slice place-slice equiv-slice check-floorplan early-slice picture-slice views-slice
+.PHONY: check-floorplan-routed check-floorplan-damaged
 .PHONY: cts-slice grt-slice route-slice final-slice gds-slice signoff-slice
 
 synth-slice: $(SLICE_NETLIST)
@@ -41,6 +42,20 @@ equiv-slice: $(SLICE_EQ)/passed
 check-floorplan: $(SLICE_BUILD)/placed.def
 	DEF=$(SLICE_BUILD)/placed.def CONFIG=flow/slice/config.mk FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The routed slice that is handed off is held to the same utilization ceiling.
+check-floorplan-routed: $(SLICE_FINAL)/qm_slice.def
+	DEF=$(SLICE_FINAL)/qm_slice.def STAGE=routed CONFIG=flow/slice/config.mk FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# A copy of the placed slice with every scan flop at the largest drive, 2.7 points more
+# utilization, must fail.
+check-floorplan-damaged: $(SLICE_BUILD)/placed.def
+	mkdir -p $(BUILD)/checks
+	sed 's/SDFHx1_ASAP7_75t_R/SDFHx4_ASAP7_75t_R/' $(SLICE_BUILD)/placed.def > $(BUILD)/checks/placed_damaged.def
+	! DEF=$(BUILD)/checks/placed_damaged.def CONFIG=flow/slice/config.mk FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/checks/placed_damaged.log 2>&1
+	grep '^FAIL  utilization' $(BUILD)/checks/placed_damaged.log
 
 early-slice: $(SLICE_BUILD)/placed.def
 	signoff run signoff/qm_slice.toml --early $(SLICE_BUILD)/placed.def
@@ -79,7 +94,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ci rtl-top rtl-slice bist-unit
 
 # what every landing must pass
-CI_TARGETS = rtl-top rtl-slice bist-unit atpg-tests place-slice equiv-slice check-floorplan early-slice early-top
+CI_TARGETS = rtl-top rtl-slice bist-unit atpg-tests place-slice equiv-slice check-floorplan check-floorplan-damaged early-slice early-top
 
 # CI does not route the slice, so the top is synthesized and checked against views of the
 # placed slice.
@@ -107,7 +122,7 @@ rtl-top:
 	signoff run signoff/qm_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtl_top
 
 rtl-slice:
-	signoff run signoff/qm_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtl_slice
+	signoff run signoff/qm_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rtl_slice
 
 bist-unit:
 	BUILD_DIR=$(BUILD)/bist tests/bist/run.sh
@@ -167,6 +182,7 @@ include eco/eco.mk
 # netlist checks and flat timing are also run on damaged copies that they must refuse.
 signoff:
 	$(MAKE) signoff-slice
+	$(MAKE) check-floorplan-routed
 	$(MAKE) views-slice
 	$(MAKE) signoff-top
 	$(MAKE) area-report

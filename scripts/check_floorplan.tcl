@@ -1,6 +1,7 @@
 # Floorplan and scan targets of the placed slice: utilization, keep-outs, channels, pin sides,
 # macro orientation, scan chains, routing layers and threshold mix.
 # Run by openroad with DEF (the placed slice), CONFIG (the layout settings) and FLOW_HOME set.
+# With STAGE=routed, DEF is the routed slice, and only its utilization is judged.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -33,7 +34,7 @@ proc judge {ok text} {
 
 # targets
 set utilization_target 53.0
-set utilization_tolerance 5.0
+set utilization_most 53.4
 set keepout_least 1.0
 set channel_most 12.0
 set clock_offset_most 2.0
@@ -53,16 +54,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# utilization: cells and macros over the core
+# utilization: cells and macros over the core, without tap and filler cells
 set area 0.0
 foreach inst [concat $cells $macros] {
   set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
-judge [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "utilization %.1f %% (%.0f of %.0f um2), target %.0f +- %.0f %%" $utilization $area $core_area $utilization_target $utilization_tolerance]
+judge [expr {$utilization <= $utilization_most}] \
+  [format "utilization %.2f %% without tap and filler cells (%.0f of %.0f um2), target %.0f %%, at most %.1f %%" \
+     $utilization $area $core_area $utilization_target $utilization_most]
+
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "routed"} {
+  if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+  }
+  puts "check_floorplan: routed slice passed"
+  exit 0
+}
 
 # macro orientation: the pins (west edge of the master) must face the logic
 foreach inst $macros {
