@@ -366,7 +366,7 @@ fakeregfile_64x64   8.36 x 28    1      234.1
 total                            10     4,307
 ==================  ===========  =====  ==========
 
-The logic of about 22,000 cells was estimated at 2,900 um2, which at 53% utilization (cells and macros over the core) gave a core of (4,307 + 2,900) / 0.53 = 13,600 um2 and a first outline of about 92 x 150 um. The first synthesis gave 3,100 um2 of cells, and scan flops, port buffers and repair grew that to about 3,800 um2 once placed, so the outline is now 108.0 x 148.5 um (core 105.84 x 146.34 um). That holds 53% and keeps every channel within 12 um, with the tallest column (137.2 um) and its halos inside the height. The top then takes 2 x 108 + 36 um plus a strip of rows for the pipe buffers on each outer edge, 258.5 um across, and 628.8 um in height with 10.86 um channels between the rows. The review found a 140 um slice too short for the halos (R9).
+The logic of about 22,000 cells was estimated at 2,900 um2, which at 53% utilization (cells and macros over the core) gave a core of (4,307 + 2,900) / 0.53 = 13,600 um2 and a first outline of about 92 x 150 um. The first synthesis gave 3,100 um2 of cells, and scan flops, port buffers and repair grew that to about 3,800 um2 once placed, so the outline is now 108.0 x 148.5 um (core 105.84 x 146.34 um). That holds 53% and keeps every channel within 12 um, with the tallest column (137.2 um) and its halos inside the height. The floorplan check holds the slice's cells and macros, without tap and filler cells, to at most 53.4% of the core, the 53% target with 0.4 point to spare, on the placed slice in CI and on the routed slice that is handed off. The top then takes 2 x 108 + 36 um plus a strip of rows for the pipe buffers on each outer edge, 258.5 um across, and 628.8 um in height with 10.86 um channels between the rows. The review found a 140 um slice too short for the halos (R9).
 
 Cells, power and voltage thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
