@@ -49,9 +49,11 @@ def main():
             restored += 1
         rows.append('%s %d %s\n' % (sha, date, path))
     os.makedirs(os.path.dirname(record) or '.', exist_ok=True)
-    with open(record + '.new', 'w') as out:
+    # each make writes its own new record, so that two makes at once don't take each other's
+    staged = '%s.new.%d' % (record, os.getpid())
+    with open(staged, 'w') as out:
         out.writelines(rows)
-    os.replace(record + '.new', record)
+    os.replace(staged, record)
     if restored:
         print('source dates: %d unchanged files given back the dates of the last make' % restored, file=sys.stderr)
     return 0
