@@ -243,6 +243,7 @@ module qm_tb;
   packet_t current [SLICES];
   bit      offered [SLICES];
   int      last_transfer [SLICES];
+  int      transfers [SLICES];
   int      last_descriptor [SLICES];
   int      last_move [SLICES];
   int      moving_packet [SLICES];
@@ -310,6 +311,7 @@ module qm_tb;
       model[s] = new(s);
       offered[s] = 1'b0;
       last_transfer[s] = -100;
+      transfers[s] = 0;
       last_descriptor[s] = -100;
       last_move[s] = -100;
       moving_packet[s] = -1;
@@ -580,6 +582,7 @@ module qm_tb;
         end
         offered[i] = 1'b0;
         last_transfer[i] = now;
+        transfers[i]++;
         // The packet leaves the input register one copy per slot, the first
         // at the next edge, or a slot later when this transfer coincided with
         // the last move of the packet before, and ready stays low until its
@@ -1453,8 +1456,6 @@ module qm_tb;
     if (latency_empty_count == 0) begin
       fail("workload: no grant found its slice's grant queue empty, so the latency was not measured");
     end
-
-    count_read_rate();
   endtask
 
   // One slice at its full packet rate at the specification's 1.2047 ns, with
@@ -1622,6 +1623,11 @@ module qm_tb;
       check_queue_counts(s, case_queue[s]);
       check_slice_counts(s);
     end
+
+    // The packet rate under back-to-back count reads, at the specification's
+    // period. It runs here and not in the workload run, whose activity gives
+    // the power figure at one period.
+    count_read_rate();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1735,16 +1741,33 @@ module qm_tb;
       end
     end
 
-    // A count register read takes an enqueue slot, so it can fall between
-    // the copies of a packet and keep the packet in admission a slot longer.
-    // Here it falls before the last copy, which is refused, while a grant
-    // waits on the accepted first copy. The transfer follows the read's
-    // request by 6 to 9 cycles, which meets that slot in both phases.
+    // A count register read raised 6 to 9 cycles before the transfer of a
+    // packet whose first copy is accepted and whose last is refused, while a
+    // grant waits on the first copy. The read takes a slot that the input
+    // register leaves empty, before or after the packet's copies.
     bitmap = group_bits(1, refused_bits[1]);
     for (int lead = 6; lead < 10; lead++) begin
       for (offset = 0; offset < 3; offset++) begin
         for (int s = 0; s < SLICES; s++) begin
           count_read_between_copies(s, bitmap | group_to(0, qa[s], 0), lead, offset);
+          drain("count read between copies");
+        end
+      end
+    end
+
+    // A count register read that has waited 23 slots behind held packets
+    // takes the next slot, so it can fall between the copies of a packet and
+    // keep the packet in admission a slot longer (specification, Register
+    // port and resets, and Late refusal). Here packets with empty bitmaps
+    // hold the input register while the read waits, and a packet whose first
+    // copy is accepted and whose last is refused follows them, with a grant
+    // to the first copy's queue. The number of held packets runs over six
+    // values, and with 29 or 30 the read's slot fell between the two copies
+    // in every slice (runs/33).
+    for (int fillers = 27; fillers < 33; fillers++) begin
+      for (offset = 0; offset < 3; offset++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          count_read_held_between_copies(s, bitmap | group_to(0, qa[s], 0), fillers, offset);
           drain("count read between copies");
         end
       end
@@ -1780,6 +1803,40 @@ module qm_tb;
         base = cycle + 1;
         offer(s, make_packet(s, bitmap, random_range(1, 2047), 2, 3), base);
         grant_one(s, queue_of(0, bitmap[7:0]), base + offset);
+      end
+    join
+  endtask
+
+  // `fillers` packets with empty bitmaps, then a packet with the given
+  // bitmap, with a read of an ACCEPTED count that no copy touches raised as
+  // the first of them is transferred, and a grant to the queue of the
+  // packet's first copy `offset` cycles after its transfer
+  task automatic count_read_held_between_copies(int s, logic [47:0] bitmap, int fillers, int offset);
+    logic [31:0] data;
+    int counted;
+    int first;
+    counted = nth_queue(1'b0, 100 + s);
+    first = transfers[s];
+    for (int i = 0; i < fillers; i++) begin
+      offer(s, make_packet(s, '0, random_range(1, 2047), 2, 0), 0);
+    end
+    offer(s, make_packet(s, bitmap, random_range(1, 2047), 2, 3), 0);
+    fork
+      begin
+        while (transfers[s] <= first) begin
+          @(posedge clk_core);
+        end
+        reg_read(slice_address(s, REG_ACCEPTED + 12'(counted)), data);
+        if (data !== 32'(model[s].accepted[counted])) begin
+          fail($sformatf("slice %0d ACCEPTED[0x%02h] read %0d between the copies of a packet, expected %0d", s, counted,
+                         data, model[s].accepted[counted]));
+        end
+      end
+      begin
+        while (transfers[s] <= first + fillers) begin
+          @(posedge clk_core);
+        end
+        grant_one(s, queue_of(0, bitmap[7:0]), last_transfer[s] + offset);
       end
     join
   endtask
