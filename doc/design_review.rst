@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read, P1 to P7 from the work on the cells that the layout adds (release 1.1), E1 to E5 from a reading of release 1.2's plan (spare cells and a metal-only ECO) against the requirements and the release 1.1 records, E6 to E11 from the work on release 1.2, G1 to G5 from a reading of release 1.3's plan (an 878.91 MHz grade in new base layers, with release 1.2's change in the RTL) against the requirements and the release 1.2 records, G6 to G12 from the work on release 1.3, T1 to T5 from a reading of release 1.4's plan (a capture mode, stuck-at patterns and their coverage) against the requirements, the locked limits and the release 1.3 records, and T6 onwards from the work on release 1.4. No requirement was eased.
+Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read, P1 to P7 from the work on the cells that the layout adds (release 1.1), E1 to E5 from a reading of release 1.2's plan (spare cells and a metal-only ECO) against the requirements and the release 1.1 records, E6 to E11 from the work on release 1.2, G1 to G5 from a reading of release 1.3's plan (an 878.91 MHz grade in new base layers, with release 1.2's change in the RTL) against the requirements and the release 1.2 records, G6 to G12 from the work on release 1.3, T1 to T5 from a reading of release 1.4's plan (a capture mode, stuck-at patterns and their coverage) against the requirements, the locked limits and the release 1.3 records, T6 to T10 from the work on release 1.4, U1 to U3 from a reading of release 1.4's RTL against the requirements, the interface and the specification, and U4 onwards from the work on release 1.5. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +312,33 @@ Each row is a fault that a review found by working a concrete case through the d
      - In an early run a net of the fault cone with no reader kept the good-machine literal of an earlier fault in the SAT encoding, and 66 faults that the final patterns detect were called redundant. A fault that the chain test possibly detects could likewise be turned from PT into UD by a later proof.
      - Every net of the cone gets its own literal, every UD-redundant and UD-blocked fault is simulated against the final patterns in each run (none detected), and a PT fault keeps PT.
      - the generator's run report (runs/31)
+   * - U1
+     - serious
+     - The core reset is synchronized on assertion as well as release and retimed in the spine, so credits came for three cycles after ``rst_core_n`` fell; after a reset of two edges they came after the pin had risen. A scheduler that took its count to zero at the fall held five or six credits a slice and overflowed the grant queue, and the grants lost got no descriptor.
+     - ``gnt_credit`` is held low by the pin and the synchronizer's output until the retimed reset holds the spine's credit register, so no credit comes from the cycle of the fall until each walk returns four.
+     - bench ``+test=core_reset``: eight resets of two to five edges at full grant rate (runs/33)
+   * - U2
+     - serious
+     - A count read took the next enqueue slot whatever the input register held. Back-to-back reads of ACCEPTED and DROPPED took a slice with a packet stream, one packet in three with two groups, to 297.5 packets per us at 1.2047 ns, under the requirements' 298.
+     - A read takes a slot that the input register leaves empty, or one from a held packet after waiting 23 slots, so reads use at most one slot in 24.
+     - bench ``+test=same_queue``: the rate run at 1.2047 ns, 304.5 per us (runs/33)
+   * - U3
+     - serious
+     - Above 512 descriptors the upper pool banks and the second remaining-copy bank had their BIST inputs tied off, so BIST passed whatever they held.
+     - They take the BIST commands of pool bank 0 and of the first remaining-copy bank and report as BIST_RESULT memories 10 to 12.
+     - ``make bist-unit``: a slice of 1,024 descriptors with a fault in each added memory (runs/33)
+   * - U4
+     - serious
+     - The credit stop makes a path from ``rst_core_n`` through one gate to ``gnt_credit`` within one cycle. Beside ``gnt_credit``'s 660 ps outside, the half period that the limits give every input they do not name leaves that path less than nothing at 1.1377 ns and at 1.2047 ns, and at 300 ps the routed top missed it by 37.4 ps.
+     - None that meets both: ``rst_core_n`` has 240 ps outside in the constraints and the integration notes, the routed top meets the path, and the sdc check's items on the budget stand open for the specification's owner.
+     - top whole run (open on this item) and flat timing, +6.9 ps (runs/33)
+   * - U5
+     - minor
+     - Once count reads waited for an empty slot, the bench's read raised just before a packet no longer fell between its copies, so a dequeue that lost the copy stage's admission match passed every run (a surviving mutant of the top).
+     - A second run holds the input register with packets of empty bitmaps while the read waits its 23 slots, so that the read's slot falls between the two copies of the next packet in every slice.
+     - the top's mutant run (runs/33)
+   * - U6
+     - minor
+     - The pattern generator does not model a scan enable fault in shift: a buffer input of a slice's scan enable tree stuck at 0 is left not detected, while the chain test detects it in simulation, and the scan enable pins stuck at 0 are counted untestable.
+     - None yet: the coverage is low by these faults, never high, and the agreement runs fail on the planted fault.
+     - ``make pattern-agree`` (runs/33)

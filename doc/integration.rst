@@ -1,7 +1,7 @@
 Moguer-QM integration
 =====================
 
-The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. Release 1.3 is the design handed off: new base layers of both levels, closed with ``clk_core`` at 878.91 MHz (period 1.1377 ns), in release 1.2's outlines, macro placement, pins and power grid, with spare cells, and with release 1.2's register change in the RTL. The same layouts serve the specification's 830.08 MHz grade, and flat timing is run at both periods. The figures here come from the final work build of release 1.3 (runs/29), which built both levels from an empty build folder and signed them off.
+The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. Release 1.5 is the design handed off: layouts of both levels from the RTL with release 1.5's three mends (the credit stop at a core reset, count reads that leave packets their slots, and BIST of every memory above 512 descriptors), closed with ``clk_core`` at 878.91 MHz (period 1.1377 ns), in release 1.2's outlines, macro placement, pins and power grid, with spare cells. The same layouts serve the specification's 830.08 MHz grade, and flat timing is run at both periods. The slice is signed off; the top's whole run ends open on one item, ``rst_core_n``'s input budget of 240 ps (Clocks and resets), which the sign-off command's limits ask to be half a period. The figures here come from the work build of release 1.5 (runs/33), which built both levels from an empty build folder.
 
 Views
 -----
@@ -58,7 +58,7 @@ The reset sequence for functional use is the following.
 4. When its walk ends, a slice raises ``enq_ready`` and returns four credits on ``gnt_credit``, one per slot. INIT_DONE shows which slices have finished.
 5. Write the threshold table and queue profiles if the reset values (every threshold at its maximum, every queue on profile 0) are not wanted.
 
-The scheduler must take its credits to zero whenever it asserts ``rst_core_n``, because a core reset discards the grant queues. The scheduler drives ``rst_core_n`` from a ``clk_core`` register, and the pin must settle within 240 ps of the clock edge (Top budgets). ``gnt_credit`` then stays low from the cycle in which the pin falls until each slice's walk returns its four credits, for a reset of any length, so a scheduler that takes its count to zero in that cycle holds exactly four credits a slice after every core reset.
+The scheduler must take its credits to zero whenever it asserts ``rst_core_n``, because a core reset discards the grant queues. The scheduler drives ``rst_core_n`` from a ``clk_core`` register, and the pin must settle within 240 ps of the clock edge (Top budgets). ``gnt_credit`` then stays low from the cycle in which the pin falls until each slice's walk returns its four credits, for a reset of any length, so a scheduler that takes its count to zero in that cycle holds exactly four credits a slice after every core reset. The path from ``rst_core_n`` to ``gnt_credit`` lies inside one cycle beside ``gnt_credit``'s own 660 ps, which is why the pin has 240 ps. The sign-off command's limits ask half a period of every input that they do not name, so the top's whole run lists this budget as its one open item.
 
 Top budgets
 -----------
@@ -168,22 +168,22 @@ Timing across both levels
      - setup at SS, 1.2047 ns
      - hold at FF, 1.2047 ns
    * - func
-     - +42.6
-     - +11.4
-     - +109.6
-     - +11.4
+     - +6.9
+     - +10.6
+     - +73.9
+     - +10.6
    * - bist
-     - +42.6
-     - +11.4
-     - +109.6
-     - +11.4
+     - +6.9
+     - +10.6
+     - +73.9
+     - +10.6
    * - shift
-     - +2,468.5
-     - +11.4
-     - +2,468.5
-     - +11.4
+     - +2,458.8
+     - +10.6
+     - +2,458.8
+     - +10.6
 
-The worst setup path lies inside a slice, in the descriptor free list's group search (``u_desc_free.group_any`` to ``u_desc_free.ready_index``), and the worst from a port enters at ``s7_enq_data[43]`` (+50.8 ps at 1.1377 ns). The worst hold path runs from the register port's ``reg_addr[14]`` into the spine's port register, and the worst into a slice from an enqueue port (+20.3 ps). ``make clock-report`` gives the insertion of ``clk_core`` at SS as 421.4 to 454.6 ps over every flop and SRAM clock pin of both levels, with 33.2 ps of skew and 486.8 ps as the latest late arrival. Every path through an SRAM uses its typical view with a 10% derate, so its slack at SS and FF is an estimate.
+The worst setup paths run from ``rst_core_n`` through the credit stop's gate to ``gnt_credit`` (+6.9 ps at 1.1377 ns, with the pin's 240 ps outside); the worst inside a slice lies in the node free list's search (``u_node_free.ready_index``, +58.8 ps). The worst hold path runs from ``gnt2_slice[1]`` into the spine's grant register (+10.6 ps). ``make clock-report`` gives the insertion of ``clk_core`` at SS as 427.7 to 467.6 ps over every flop and SRAM clock pin of both levels, with 39.9 ps of skew and 500.3 ps as the latest late arrival. Every path through an SRAM uses its typical view with a 10% derate, so its slack at SS and FF is an estimate.
 
 BIST
 ----
@@ -204,7 +204,7 @@ The test pins, the chains and the BIST registers are listed in the pin map, ``qm
 
 A capture cycle sets ``scan_en`` low, forces the functional inputs, strobes the functional outputs and pulses one clock, ``clk_core`` or ``clk_reg``, never both. The tester must therefore drive the two clock pins independently during capture. Pulsed together, with their edges up to 2 ns apart, they would break hold on the paths between the clocks. The pattern file (STIL) holds one capture procedure for each clock, the load and unload procedure and the expected unload with unknown bits masked, and it was simulated on the routed netlist as handed off. The memories are black boxes in capture, and the resets are inputs like any other. The specification's section Scan test gives the whole procedure.
 
-The patterns are in the hand-off's ``test/qm_top.stil``: a chain test and 3,202 captures, 1,960,235 test cycles or 19.60 ms at 100 MHz. They were generated on the routed netlists of the hand-off, and every pattern passes a simulation of the routed top's netlist in which the memories start unknown. Their stuck-at test coverage is 88.85% of the block's 1,912,630 faults, with a fault coverage of 81.88%, and 85.21% when only the test pins serve. ``test/qm_top_coverage.rpt`` gives the coverage by class, level and module, and ``test/qm_top_faults_undetected.txt`` lists every fault that the patterns do not detect, with its class. The logic that only feeds the memories' inputs and the collars' BIST side are untestable by these patterns, so the memories' BIST run must be part of the production test.
+The patterns are in the hand-off's ``test/qm_top.stil``: a chain test and 3,190 captures, 1,952,891 test cycles or 19.53 ms at 100 MHz. They were generated on the routed netlists of the hand-off, and every pattern passes a simulation of the routed top's netlist in which the memories start unknown. Their stuck-at test coverage is 88.90% of the block's 1,920,890 faults, with a fault coverage of 82.03%, and 85.29% when only the test pins serve. ``test/qm_top_coverage.rpt`` gives the coverage by class, level and module, and ``test/qm_top_faults_undetected.txt`` lists every fault that the patterns do not detect, with its class. The logic that only feeds the memories' inputs and the collars' BIST side are untestable by these patterns, so the memories' BIST run must be part of the production test.
 
 .. list-table::
    :header-rows: 1
@@ -230,21 +230,21 @@ The block's grid is an M8 and M9 mesh that drops through M7 to the M6 straps of 
      - slice
      - top
    * - power on the workload at 1.1377 ns, TT (estimate)
-     - 64.82 mW, 57.15 mW of it in the ten SRAMs
-     - 522.33 mW, 519.2 mW of it in the eight slices
+     - 64.78 mW, 57.15 mW of it in the ten SRAMs
+     - 522.21 mW, 519.2 mW of it in the eight slices
    * - static drop, VDD (estimate)
-     - 0.53% of the 1% share
+     - 0.54% of the 1% share
      - 1.84% of the 2% share
    * - static drop, VSS (estimate)
-     - 0.56% of the 1% share
+     - 0.52% of the 1% share
      - 1.93% of the 2% share
 
-The power comes from the whole sign-off runs, on the activity of the testbench's workload run at the faster grade's clock. The SRAMs have no power view of their own beyond the typical one, and each is given 2.5 mW on top of it, so both the power and the drop that follows from it are estimates. The top's run counts each slice copy at 64.9 mW, its own figure rounded up, so the top's own cells draw about 3.1 mW. The worst drops add to 2.49% on VSS. At 830.08 MHz the power that follows the clock is lower, and no run was made there.
+The power comes from the whole sign-off runs, on the activity of the testbench's workload run at the faster grade's clock. The SRAMs have no power view of their own beyond the typical one, and each is given 2.5 mW on top of it, so both the power and the drop that follows from it are estimates. The top's run counts each slice copy at 64.9 mW, its own figure rounded up, so the top's own cells draw about 3.0 mW. The worst drops add to 2.45% on VSS and 2.38% on VDD. At 830.08 MHz the power that follows the clock is lower, and no run was made there.
 
 Measured figures
 ----------------
 
-The figures below come from the routed layouts of release 1.3 and their sign-off runs.
+The figures below come from the routed layouts of release 1.5 and their sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ The figures below come from the routed layouts of release 1.3 and their sign-off
    * - die
      - 258.5 um by 628.8 um, slices 108.0 um by 148.5 um
    * - logic cells as routed
-     - 26,397 per slice and 5,805 in the top, spare cells included (400 and 80), 216,981 in all
+     - 26,589 per slice and 5,938 in the top, spare cells included (400 and 80), 218,650 in all
    * - scan chains
      - 64 slice chains of 610 or 611 flops, 4 top chains of 139 flops
    * - ``deq0_valid`` clock to output, first entry of the Liberty table

@@ -371,46 +371,46 @@ The logic of about 22,000 cells was estimated at 2,900 um2, which at 53% utiliza
 Cells, power and voltage thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements estimated the slice at about 22,000 cells and the block at about 191,000 as placed. The table gives the logic cells (tap, filler and decap cells aside) of the synthesized netlists and of the routed layouts of release 1.3 (runs/29), counted by the area report (``make area-report``). The slice's planned size is corrected from the estimate to its routed count of about 26,000 cells, 400 of them spare cells, as the spine's was, and no logic is added or taken away to meet an estimate.
+The requirements estimated the slice at about 22,000 cells and the block at about 191,000 as placed. The table gives the logic cells (tap, filler and decap cells aside) of the synthesized netlists and of the routed layouts of release 1.5 (runs/33), counted by the area report (``make area-report``). The slice's planned size is corrected from the estimate to its routed count of about 26,000 cells, 400 of them spare cells, as the spine's was, and no logic is added or taken away to meet an estimate.
 
 =====================  ====================  ==============  =============
 part                   requirements (cells)  synthesized     routed
 =====================  ====================  ==============  =============
-slice, each of eight   22,000                23,982          26,397
-spine                  15,000                1,850           5,805
-block                  191,000               193,706         216,981
+slice, each of eight   22,000                24,207          26,589
+spine                  15,000                1,852           5,938
+block                  191,000               195,508         218,650
 =====================  ====================  ==============  =============
 
-The synthesized block is 1.4% over the requirements' estimate, and the layout steps add the rest of the 13.6%. The area report names each cell by the step that added it (the flow names the cells it adds by their purpose), and a cell that kept its synthesized name counts as synthesized even where it was resized:
+The synthesized block is 2.4% over the requirements' estimate, and the layout steps add the rest of the 14.5%. The area report names each cell by the step that added it (the flow names the cells it adds by their purpose), and a cell that kept its synthesized name counts as synthesized even where it was resized:
 
 =====================================  =======  =======  ========
 cells                                  slice    top      block
 =====================================  =======  =======  ========
-synthesized netlist                    23,982   1,850    193,706
-removed or merged in the layout        -500     -21      -4,021
-hold buffers of the flow's repair      212      127      1,823
-hold buffers on enqueue branches       313      0        2,504
-timing repair buffers                  464      1,248    4,960
-repeaters for slew, load and length    557      940      5,396
-port buffers                           314      1,449    3,961
-clock tree                             160      72       1,352
-timing repair gate remaps              495      28       3,988
+synthesized netlist                    24,207   1,852    195,508
+removed or merged in the layout        -116     -13      -941
+hold buffers of the flow's repair      197      163      1,739
+hold buffers on enqueue branches       298      0        2,384
+timing repair buffers                  438      1,475    4,979
+repeaters for slew, load and length    559      812      5,284
+port buffers                           315      1,453    3,973
+clock tree                             162      70       1,366
+timing repair gate remaps              129      14       1,046
 tie cells at slice inputs              0        30       30
 scan lockup latches                    0        2        2
 spare cells                            400      80       3,280
-routed layout                          26,397   5,805    216,981
+routed layout                          26,589   5,938    218,650
 =====================================  =======  =======  ========
 
-In the slice, 107 of the 212 hold buffers of the flow's repair feed a scan input (90 of 283 in release 1.2, 116 of 322 in release 1.1 and 1,419 of 1,605 in release 1.0), because the chain links are repaired to a target of their own, and 313 more delay the enqueue inputs' short branches, which release 1.2 delayed at their shared stems instead (Hold repair targets). At the faster clock the repair adds more timing repair buffers and gate remaps than release 1.2 did (464 and 495 against 195 and 127 in the slice). Placement keeps none of the buffers of its own timing-driven passes, so the slice's 557 repeaters are what the slew and load limits of its high-fanout nets need. The spine grows about three times: its synthesized logic is small, but it spans the 628.8 um height of the die between the slices' spine edges and the ports at its ends, so the repair of slew and load adds 940 repeaters, and its 1,464 signal pins take 1,449 port buffers. The router's noise cures, which buffered every net over the slices in release 1.0, are off (runs/25). The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000 (runs/10); the spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000 (review R10).
+In the slice, 110 of the 197 hold buffers of the flow's repair feed a scan input (1,419 of 1,605 in release 1.0), because the chain links are repaired to a target of their own, and 298 more delay the enqueue inputs' short branches (Hold repair targets). Placement keeps none of the buffers of its own timing-driven passes, so the slice's 559 repeaters are what the slew and load limits of its high-fanout nets need. The spine grows about three times: its synthesized logic is small, but it spans the 628.8 um height of the die between the slices' spine edges and the ports at its ends, so the repair of slew and load adds 812 repeaters, and its 1,464 signal pins take 1,453 port buffers. The router's noise cures, which buffered every net over the slices in release 1.0, are off (runs/25). The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000 (runs/10); the spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000 (review R10).
 
-Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells of the block. The area report counts them on the routed layouts of release 1.3 (runs/29): SLVT is 384 of the slice's 26,397 logic cells (1.45%), 401 of the top's 5,805 (6.91%), and 3,473 of the block's 216,981 (1.60%). Release 1.2's top used none; from release 1.3 the top may use SLVT cells as the slice does. The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
+Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells of the block. The area report counts them on the routed layouts of release 1.5 (runs/33): SLVT is 806 of the slice's 26,589 logic cells (3.03%), 506 of the top's 5,938 (8.52%), and 6,954 of the block's 218,650 (3.18%). Release 1.2's top used none; from release 1.3 the top may use SLVT cells as the slice does. The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
 
 Hold repair targets
 ~~~~~~~~~~~~~~~~~~~
 
 Layout repairs hold at FF against its estimate of the wires, and sign-off reads the extracted layout, so each repair target must cover what a path loses between the two. We repair every endpoint of the slice to 25 ps, except the scan inputs that another scan flop feeds (the chain links), which get 16 ps (14 ps up to release 1.2). The eight chain heads, fed from ``scan_in`` over long wires, keep 25 ps. The top repairs all of its endpoints to 15 ps, as in release 1.0.
 
-The links' target is their largest loss near the target plus what flat timing costs inside a block. A repair leaves a link at its target or about one hold buffer above it, so a link counts as near when its estimated slack is under 30 ps. On the routed slice of release 1.1 (runs/26) the near links lose at most 5.5 ps, and 99% of all 4,832 links lose under 4.1 ps. The few that lose more, up to 12.6 ps, have long wires and start from 30 ps or more. Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and we take 6 ps. That gives 11.5 ps, which rounds up to 12 ps, and we keep 14 ps because an earlier layout's near links lost up to 7.0 ps. The data inputs keep 25 ps because the pipe inputs set the hold window of flat timing (runs/20), and their own loss near the target reaches 8.7 ps. On the first routed slice of release 1.3, built with 14 ps, the near links lost up to 9.2 ps, and with 6 ps for flat timing the target became 16 ps; on the slice built with 16 ps they lose up to 9.5 ps, which still needs 16 ps (runs/29).
+The links' target is their largest loss near the target plus what flat timing costs inside a block. A repair leaves a link at its target or about one hold buffer above it, so a link counts as near when its estimated slack is under 30 ps. On the routed slice of release 1.1 (runs/26) the near links lose at most 5.5 ps, and 99% of all 4,832 links lose under 4.1 ps. The few that lose more, up to 12.6 ps, have long wires and start from 30 ps or more. Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, and we take 6 ps. That gives 11.5 ps, which rounds up to 12 ps, and we keep 14 ps because an earlier layout's near links lost up to 7.0 ps. The data inputs keep 25 ps because the pipe inputs set the hold window of flat timing (runs/20), and their own loss near the target reaches 8.7 ps. On the first routed slice of release 1.3, built with 14 ps, the near links lost up to 9.2 ps, and with 6 ps for flat timing the target became 16 ps; on the slice built with 16 ps they lose up to 9.5 ps, which still needs 16 ps (runs/29), and on release 1.5's slice up to 6.4 ps (runs/33).
 
 From release 1.3 the enqueue inputs' hold delay stands on the short branches alone. An enqueue input leaves its port buffer both for the registers that take it as it is (the packet fields and group bits) and for the long logic of the ready decision and the copy count. The flow's repair padded the stem that both share, with 47 ps in the slice and 42 ps at the top on release 1.2's worst enqueue input, which delayed the long paths too. Each input's loads that miss the 25 ps target now get delay buffers of their own before the flow's repair runs, and the slice holds 25 ps of early arrival on its enqueue inputs (section Port budgets), so that the top needs no hold buffer on them.
 
@@ -441,7 +441,7 @@ The gates take the drive of the netlist's common cells. A metal-only change cann
 
 The count follows from area. One island is 1.152 um2, and about 1.25% of the slice's 3,884 um2 of logic cells is 48 um2, so the slice carries 40 islands (46.1 um2, 1.18%). They stand on a grid of 4 columns and 10 rows over the logic region, from the core's west edge to the pin keep-out of the inner SRAM column (58.3 um by 146.3 um). The pitch is 14.6 um in both directions, so every logic cell of the slice lies within 7.3 um in x and 7.3 um in y of an island that has each kind. The spine carries 8 islands (9.2 um2, 1.33% of the top's 695 um2 of logic cells) down its middle, one in each eighth of the die's height, 78.3 um apart, which puts every spine cell within 39 um along the spine and 18 um across it of one. The block then holds 3,280 spare cells (378 um2, 1.19% of its logic cell area), and 214,420 logic cells in all (runs/27). At 2%, about 80 islands a slice, the block would hold some 6,400 spare cells, and the 220,000-cell target of release 1.2 would not be met (review E5).
 
-The islands are placed after global placement and legalized with the other cells. The area report counts the spares as their own class, checks that each kind stands in every island as placed (no repair removed or resized one), and gives the slice's utilization with and without them (52.9% and 52.6% in release 1.2, 53.2% and 52.9% in release 1.3, tap cells aside). In release 1.3 the same islands are 1.17% of the slice's 3,932 um2 of logic cells, 1.35% of the top's 682 um2 and 1.18% of the block's (runs/29).
+The islands are placed after global placement and legalized with the other cells. The area report counts the spares as their own class, checks that each kind stands in every island as placed (no repair removed or resized one), and gives the slice's utilization with and without them (53.2% and 52.9% in release 1.5, tap cells aside). In release 1.5 the same islands are 1.17% of the slice's 3,928 um2 of logic cells, 1.43% of the top's 646 um2 and 1.18% of the block's (runs/33).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -517,6 +517,8 @@ The RTL and the bench are frozen at each release, and change only for the reason
 * Release 1.1 recovered layout-added cells, with the RTL and bench unchanged.
 * Release 1.2 added the two register functions of section Register port and resets as a metal-only ECO on the spare cells of the base layers. The RTL and bench stayed frozen, and the change was kept as two patches, one of the RTL and one of the bench, applied to copies of them by the build.
 * Release 1.3 makes new base layers of both levels, for the faster grade of section Clocks and modes, so the metal-only ECO has no base to be made on. The new base layers carry release 1.2's change, so its two patches are applied to the RTL and the bench as they stood, exactly as the build applied them, and the specification's bench is release 1.0's with the bench patch applied. The function is release 1.2's: a rebuild of release 1.2 and the RTL of release 1.3 take the same register accesses to the same results.
+* Release 1.4 added the scan test's capture mode and patterns, with the RTL unchanged.
+* Release 1.5 mends three faults of the RTL on legal input, each with a test of its own: the credits after a core reset's fall (section Register port and resets), the enqueue slots that count reads take (section Throughput), and BIST of the memories above 512 descriptors (section BIST). The bench is the project's own from this release; the specification's lock keeps its reference model. Both levels are laid out again from the new RTL.
 
 Figures
 -------

@@ -296,3 +296,12 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - as release 1.3
      - 0 / 0
      - 3,932 slice, 682 top
+   * - 33_design_faults_and_new_layouts
+     - both
+     - three RTL faults mended with tests (credits at a core reset, count-read slots, BIST above 512 descriptors), CI's slice mutants, coverage and utilization ceiling, new layouts of both levels; slice SIGNOFF PASS, top open on rst_core_n's 240 ps budget alone
+     - +63.1 slice, +65.1 top
+     - 0
+     - +12.2 slice, +9.5 top
+     - slice 2 gcell edges over the adjusted capacity, top 2, each with free tracks
+     - 0 / 0
+     - 3,928 slice, 646 top
