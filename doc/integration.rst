@@ -1,7 +1,7 @@
 Moguer-QM integration
 =====================
 
-The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. Release 1.5 is the design handed off: layouts of both levels from the RTL with release 1.5's three mends (the credit stop at a core reset, count reads that leave packets their slots, and BIST of every memory above 512 descriptors), closed with ``clk_core`` at 878.91 MHz (period 1.1377 ns), in release 1.2's outlines, macro placement, pins and power grid, with spare cells. The same layouts serve the specification's 830.08 MHz grade, and flat timing is run at both periods. The slice is signed off; the top's whole run ends open on one item, ``rst_core_n``'s input budget of 240 ps (Clocks and resets), which the sign-off command's limits ask to be half a period. The figures here come from the work build of release 1.5 (runs/33), which built both levels from an empty build folder.
+The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. Release 1.5 is the design these notes describe: layouts of both levels from the RTL with release 1.5's three mends (the credit stop at a core reset, count reads that leave packets their slots, and BIST of every memory above 512 descriptors), closed with ``clk_core`` at 878.91 MHz (period 1.1377 ns), in release 1.2's outlines, macro placement, pins and power grid, with spare cells. The same layouts serve the specification's 830.08 MHz grade, and flat timing is run at both periods. The slice is signed off; the top's whole run ends open on one item, ``rst_core_n``'s input budget of 240 ps (Clocks and resets), which the sign-off command's limits ask to be half a period, and the project writes no hand-off of it until it signs off. The last hand-off written is release 1.4's, whose RTL lacks release 1.5's mends. The figures here come from the work build of release 1.5 (runs/33), which built both levels from an empty build folder.
 
 Views
 -----

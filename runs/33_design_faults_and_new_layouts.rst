@@ -157,8 +157,7 @@ Failures on the way
 Not done
 --------
 
-* Release 1.3's target of 150 slice DRC windows was met on the old slice; on the new slice one
-  further draw (``--seed 2``, 8 minutes beside other runs) was made, without a violation, and no
-  count of the new windows was taken.
+* Release 1.3's target of 150 slice DRC windows was met on the old slice. On the new slice
+  further draws ran beside the release build (record 34), which reached 111 windows.
 * The rst_core_n budget conflict is for the specification's owner to settle; nothing here
   changes a limit.

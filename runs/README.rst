@@ -305,3 +305,12 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - slice 2 gcell edges over the adjusted capacity, top 2, each with free tracks
      - 0 / 0
      - 3,928 slice, 646 top
+   * - 34_release_1.5
+     - both
+     - release 1.5 from a clean checkout of commit 4f3189b: make signoff with the normal bars (slice SIGNOFF PASS, top SIGNOFF OPEN on rst_core_n's budget), make patterns and make pattern-checks (agreement runs fail on one fault), make handoff refused for the open top; slice DRC draws to 111 of 165 windows
+     - +63.1 slice, +65.1 top
+     - 0
+     - +12.2 slice, +9.5 top
+     - as record 33
+     - 0 / 0 (slice: 111 of 165 windows over 12 runs)
+     - 3,928 slice, 646 top
