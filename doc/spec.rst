@@ -484,7 +484,7 @@ The top's budgets are those of its neighbours, and stay in nanoseconds at either
      - 6,964
      - 6,964
 
-The core reset stops ``gnt_credit`` through one gate in the cycle in which it falls (section Register port and resets), so it must arrive by 240 ps, well before the grants' 660 ps, and the path from its pin to ``gnt_credit`` keeps 202 ps inside at the faster grade. Of these the gate, the port buffers and the wire take about 120 ps at SS, and the spread between the early and late clock arrival at the reference register, which a path from port to port does not share, takes about 60 ps (runs/33).
+The core reset stops ``gnt_credit`` through one gate in the cycle in which it falls (section Register port and resets), so it must arrive by 240 ps, well before the grants' 660 ps, and the path from its pin to ``gnt_credit`` keeps 202 ps inside at the faster grade. Of these the gate, the port buffers and the wire take about 120 ps at SS, and the spread between the early and late clock arrival at the reference register, which a path from port to port does not share, takes about 60 ps (runs/33). The sign-off command's limits ask half a period of every input that they do not name, which beside ``gnt_credit``'s 660 ps leaves this path less than nothing, so the 240 ps budget stands as the top's one open sign-off item.
 
 The slice budgets follow from these, and from what the top adds between its pins and the slice's. The enqueue and release pins of a slice abut the top's own pins, so the slice keeps the top's 540 ps and adds the top's port buffer, its wire, and the top's later mean clock arrival. Release 1.2's routed top spent 39 ps in the port buffer of its worst enqueue input, and its mean arrival at the registers was 16 ps later than the slices' own (the slice's clock pin plus the slice's mean insertion), so the slice budget is 600 ps (540, 40 for the buffer and 20 for the wire and the later mean). Release 1.2 gave 40 ps in all (580), which the top exceeded by 37 ps with a hold buffer on that input behind its port buffer. For hold, the slice's enqueue inputs take a minimum input delay of -25 ps: at FF the top's mean arrival and port buffer put an enqueue input at the slice's pin within a few ps of the slice's hold window, which release 1.2's top met with that hold buffer, and the slice now holds those 25 ps inside, on the loads that need them (section Hold repair targets). The other slice pins connect to a spine register across up to 550 um of spine wire, which takes the same time at either clock.
 
