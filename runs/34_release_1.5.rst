@@ -5,7 +5,7 @@ Release 1.5 is commit 4f3189b: the RTL with the three mends of record 33, new la
 levels, and the top's rst_core_n budget as its one pending item. It was built once from a clean
 clone of the repository, lying beside the specification's lock, with ``build/`` a link to an
 empty folder, on one 15-core machine on 2026-12-23 (times UTC). Beside it ran the work build's
-DRC draws of the slice for the last 30 minutes of the sign-off, and CI on another clean clone.
+DRC draws of the slice for the last 30 minutes of the sign-off.
 
 Commands
 --------
@@ -73,3 +73,27 @@ On the work build's slice, whose layout this build repeats, ``signoff run signof
 --only drc --seed N -j 3`` ran for seeds 2 to 12, three or four at a time, beside this build and
 its CI. Counted with ``scripts/drc_windows.py`` together with the whole run, the 12 runs checked 111 of the slice's 165 windows of 10 um, against release 1.3's target of 150. Every
 draw passed with no violation.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit e136b29 (documents after 4f3189b), with an empty
+``HOME``, beside the last four DRC draws: 9 checks passed and ``early-top`` failed, in 1,041 s.
+The early constraint check counts only pending rows of its own (``early/NAME:CHECK:ITEM``), so
+the two sdc items on rst_core_n failed there. Commit f08e230 adds the two early rows to
+``signoff/pending``; nothing else that a build reads changed, so the whole runs above stand for
+it. On a clean clone of f08e230, alone on the machine::
+
+    PASS  rtl-top  (485 s, log build/checks/rtl-top.log)
+    PASS  rtl-slice  (192 s, log build/checks/rtl-slice.log)
+    PASS  bist-unit  (10 s, log build/checks/bist-unit.log)
+    PASS  atpg-tests  (40 s, log build/checks/atpg-tests.log)
+    PASS  place-slice  (34 s, log build/checks/place-slice.log)
+    PASS  equiv-slice  (5 s, log build/checks/equiv-slice.log)
+    PASS  check-floorplan  (4 s, log build/checks/check-floorplan.log)
+    PASS  check-floorplan-damaged  (5 s, log build/checks/check-floorplan-damaged.log)
+    PASS  early-slice  (83 s, log build/checks/early-slice.log)
+    PASS  early-top  (52 s, log build/checks/early-top.log)
+    checks: 10 passed, 0 failed
+
+in 910 s.
