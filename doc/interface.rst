@@ -111,7 +111,7 @@ Whole-packet refusals
 
 A packet with an empty bitmap counts as EMPTY_BITMAP even when no descriptor is free. Neither refusal touches a queue or the per-queue counts.
 
-A descriptor or link node freed by a dequeue or a refusal is free for a packet transferred from the cycle after the dequeue's descriptor is on its lane, or after the release. Whether a packet transferred in the five cycles before gets it is free.
+A descriptor or link node freed by a dequeue or a refusal is free for a packet transferred from the cycle after the dequeue's descriptor is on its lane, or after the release. Whether a packet transferred in the five cycles before gets it is free. For a link node, a later copy of a packet transferred before them may also get it.
 
 Per-queue counts
 ~~~~~~~~~~~~~~~~
