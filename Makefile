@@ -19,8 +19,7 @@ all: place-slice
 # ---------------------------------------------------------------- slice
 
 SLICE_BUILD = $(BUILD)/slice
-SLICE_RTL   = rtl/common/qm_pkg.sv \
-              $(filter-out rtl/common/qm_pkg.sv,$(wildcard rtl/common/*.sv)) \
+SLICE_RTL   = rtl/common/qm_pkg.sv rtl/common/qm_clock_gate.sv \
               $(wildcard rtl/mem/*.sv) \
               $(wildcard rtl/slice/*.sv)
 SLICE_SDC   = $(wildcard constraints/slice/*.sdc)
