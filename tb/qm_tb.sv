@@ -281,6 +281,7 @@ module qm_tb;
   int core_quiet_until = 1 << 30;
   int ready_low_until = 1 << 30;
   int credit_quiet_from = 1 << 30;
+  int credit_zero_at = -1;
   int flush_at = -1;
 
   // figures
@@ -533,10 +534,12 @@ module qm_tb;
         if (gnt_credit[i]) begin
           if (core_held(now)) begin
             fail($sformatf("cycle %0d: slice %0d returned a credit during reset, walk or BIST", now, i));
+          end else if (now == credit_zero_at) begin
+            // the pulse of the cycle in which rst_core_n fell: allowed, and not
+            // counted, since the scheduler zeroes its count at this edge
           end else if (now >= credit_quiet_from && now <= ready_low_until) begin
-            // the scheduler set its credits to zero when it lowered rst_core_n
             fail($sformatf("cycle %0d: slice %0d returned a credit after rst_core_n fell in cycle %0d", now, i,
-                           credit_quiet_from));
+                           credit_zero_at));
           end else begin
             credits[i]++;
             if (in_queue[i] > 0) begin
@@ -551,6 +554,14 @@ module qm_tb;
             end
           end
         end
+      end
+    end
+    // the first edge at which rst_core_n is low: the scheduler takes its
+    // credits to zero, after the grants of that cycle were driven
+    if (now == credit_zero_at) begin
+      for (int s = 0; s < SLICES; s++) begin
+        credits[s] = 0;
+        in_queue[s] = 0;
       end
     end
 
@@ -1237,18 +1248,17 @@ module qm_tb;
   // synchronizer and the distribution flop bring the reset to the flops at the
   // end of cycle F+3, so the outputs are judged quiet from cycle F+4 until the
   // pin is back and the walk has run. The scheduler takes its credits to zero
-  // in cycle F, and again when the pin rises if count_from_rise is set, and
-  // no credit may come from cycle F until the walk's four.
+  // at the end of cycle F, the first edge at which the pin is low, without
+  // counting a credit of cycle F, and again when the pin rises if
+  // count_from_rise is set. A credit may come in cycle F, and none from cycle
+  // F+1 until the walk's four.
   task automatic core_reset_pulse(int length, bit walk_expected, bit count_from_rise = 1'b0);
     int fall;
     int rise;
     @(posedge clk_core);
     fall = cycle + 1;
-    for (int s = 0; s < SLICES; s++) begin
-      credits[s] = 0;
-      in_queue[s] = 0;
-    end
-    credit_quiet_from = fall;
+    credit_zero_at = fall;
+    credit_quiet_from = fall + 1;
     flush_at = fall + CORE_RESET_EDGES;
     core_quiet_from = fall + CORE_RESET_EDGES;
     core_quiet_until = 1 << 30;

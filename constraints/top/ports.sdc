@@ -49,9 +49,7 @@ set_false_path -from [get_ports {scan_in[*]}] -to [get_pins {u_slice*/scan_in[*]
 set_false_path -through [get_pins {u_slice*/scan_out[*]}] -to [get_ports {scan_out[*]}]
 
 # resets, synchronized in their own domain
-# rst_core_n also stops gnt_credit through one gate in the cycle in which it falls, so it
-# must arrive by 240 ps, which leaves that path 202 ps inside the block at 1.1377 ns.
-set_input_delay {*}$core -max 240 [get_ports rst_core_n]
+set_input_delay {*}$core -max [expr {$core_period / 2}] [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 set_input_delay {*}$reg -max [expr {$reg_period / 2}] [get_ports rst_reg_n]
 set_input_delay {*}$reg -min 0 [get_ports rst_reg_n]

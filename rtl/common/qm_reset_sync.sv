@@ -3,7 +3,8 @@ module qm_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
   input  logic scan_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_seen_n
 );
 
   logic stage1;
@@ -17,5 +18,10 @@ module qm_reset_sync (
   end
 
   assign rst_sync_n = scan_mode ? rst_async_n : stage2;
+
+  // Low from the first edge that samples the pin low until the edge after
+  // which both stages hold it high again; from the two flops alone, in
+  // every mode
+  assign rst_seen_n = stage1 && stage2;
 
 endmodule

@@ -10,6 +10,7 @@ module qm_reset_tree (
 );
 
   logic       core_rst_sync_n;
+  logic       core_rst_seen_n;
   logic       south_reset_q;
   logic       north_reset_q;
   logic [3:0] row_reset_q;
@@ -18,7 +19,8 @@ module qm_reset_tree (
     .clk         (clk_core),
     .rst_async_n (rst_core_n),
     .scan_mode   (scan_mode),
-    .rst_sync_n  (core_rst_sync_n)
+    .rst_sync_n  (core_rst_sync_n),
+    .rst_seen_n  (core_rst_seen_n)
   );
 
   // Retiming stage
@@ -31,10 +33,11 @@ module qm_reset_tree (
     row_reset_q   <= {4{core_rst_sync_n}};
   end
 
-  // Credits stop combinationally when the pin falls, because the scheduler
-  // takes its count to zero in that cycle, and stay stopped until the
-  // retimed reset holds the credit register.
-  assign credit_enable = rst_core_n && core_rst_sync_n;
+  // Credits stop from the first edge at which the pin is low, where the
+  // scheduler takes its count to zero, until the retimed reset holds the
+  // credit register. Both synchronizer stages are registers, so no path runs
+  // from the pin to gnt_credit.
+  assign credit_enable = core_rst_seen_n;
 
   // Scan control
   assign south_rst_n = scan_mode ? rst_core_n : south_reset_q;

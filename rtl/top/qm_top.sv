@@ -136,7 +136,8 @@ module qm_top (
     .clk         (clk_reg),
     .rst_async_n (rst_reg_n),
     .scan_mode   (scan_mode),
-    .rst_sync_n  (reg_rst_n)
+    .rst_sync_n  (reg_rst_n),
+    .rst_seen_n  ()
   );
 
   // Grants and credits
