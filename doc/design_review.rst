@@ -315,8 +315,8 @@ Each row is a fault that a review found by working a concrete case through the d
    * - U1
      - serious
      - The core reset is synchronized on assertion as well as release and retimed in the spine, so credits came for three cycles after ``rst_core_n`` fell; after a reset of two edges they came after the pin had risen. A scheduler that took its count to zero at the fall held five or six credits a slice and overflowed the grant queue, and the grants lost got no descriptor.
-     - ``gnt_credit`` is held low by the pin and the synchronizer's output until the retimed reset holds the spine's credit register, so no credit comes from the cycle of the fall until each walk returns four.
-     - bench ``+test=core_reset``: eight resets of two to five edges at full grant rate (runs/33)
+     - ``gnt_credit`` is held low by the AND of the synchronizer's two flops until the retimed reset holds the spine's credit register, so no credit comes from the cycle after the fall until each walk returns four. The scheduler drives the pin from a ``clk_core`` register and takes its count to zero at the first edge at which the pin is low, without counting a pulse of the cycle of the fall (Moguer-QM interface, section Core reset alone).
+     - bench ``+test=core_reset``: eight resets of two to five edges at full grant rate, counted from the first edge with the pin low or from the rise (runs/35)
    * - U2
      - serious
      - A count read took the next enqueue slot whatever the input register held. Back-to-back reads of ACCEPTED and DROPPED took a slice with a packet stream, one packet in three with two groups, to 297.5 packets per us at 1.2047 ns, under the requirements' 298.
@@ -329,9 +329,9 @@ Each row is a fault that a review found by working a concrete case through the d
      - ``make bist-unit``: a slice of 1,024 descriptors with a fault in each added memory (runs/33)
    * - U4
      - serious
-     - The credit stop makes a path from ``rst_core_n`` through one gate to ``gnt_credit`` within one cycle. Beside ``gnt_credit``'s 660 ps outside, the half period that the limits give every input they do not name leaves that path less than nothing at 1.1377 ns and at 1.2047 ns, and at 300 ps the routed top missed it by 37.4 ps.
-     - None that meets both: ``rst_core_n`` has 240 ps outside in the constraints and the integration notes, the routed top meets the path, and the sdc check's items on the budget stand open for the specification's owner.
-     - top whole run (open on this item) and flat timing, +6.9 ps (runs/33)
+     - A credit stop gated by the pin itself makes a path from ``rst_core_n`` through one gate to ``gnt_credit`` within one cycle. Beside ``gnt_credit``'s 660 ps outside, the half period that the limits give every input they do not name leaves that path less than nothing at 1.1377 ns and at 1.2047 ns.
+     - The stop is taken from the synchronizer's two flops alone, so no path runs from the pin to ``gnt_credit``, and ``rst_core_n`` keeps the half period. ``gnt_credit`` may pulse in the cycle in which the pin falls, which the scheduler's rule leaves uncounted.
+     - the top's whole run, sdc check's ``input_delay`` items in func and bist (runs/35)
    * - U5
      - minor
      - Once count reads waited for an empty slot, the bench's read raised just before a packet no longer fell between its copies, so a dequeue that lost the copy stage's admission match passed every run (a surviving mutant of the top).

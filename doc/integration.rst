@@ -58,7 +58,7 @@ The reset sequence for functional use is the following.
 4. When its walk ends, a slice raises ``enq_ready`` and returns four credits on ``gnt_credit``, one per slot. INIT_DONE shows which slices have finished.
 5. Write the threshold table and queue profiles if the reset values (every threshold at its maximum, every queue on profile 0) are not wanted.
 
-The scheduler must take its credits to zero whenever it asserts ``rst_core_n``, because a core reset discards the grant queues. The scheduler drives ``rst_core_n`` from a ``clk_core`` register, and the pin must settle within 240 ps of the clock edge (Top budgets). ``gnt_credit`` then stays low from the cycle in which the pin falls until each slice's walk returns its four credits, for a reset of any length, so a scheduler that takes its count to zero in that cycle holds exactly four credits a slice after every core reset. The path from ``rst_core_n`` to ``gnt_credit`` lies inside one cycle beside ``gnt_credit``'s own 660 ps, which is why the pin has 240 ps. The sign-off command's limits ask half a period of every input that they do not name, so the top's whole run lists this budget as its one open item.
+The scheduler must take its credits to zero whenever it asserts ``rst_core_n``, because a core reset discards the grant queues. It drives ``rst_core_n`` from a ``clk_core`` register, within half a period of the clock edge (Top budgets), and takes its credits to zero at the first ``clk_core`` edge at which the pin is low, whatever ``gnt_credit`` shows at that edge, or at any later edge up to the end of the walk. ``gnt_credit`` may pulse in the cycle in which the pin falls, and stays low from the next cycle until each slice's walk returns its four credits, for a reset of any legal length, so such a scheduler holds exactly four credits a slice after every core reset. The stop is taken from the two flops of the block's reset synchronizer, so no path runs from ``rst_core_n`` to ``gnt_credit``.
 
 Top budgets
 -----------
@@ -88,11 +88,7 @@ The block's port budgets are the requirements', counted from the mean clock arri
      - 2,000
      - 2,964
      - 2,964
-   * - core reset (``rst_core_n``), to ``gnt_credit`` (660 outside) and to its synchronizer
-     - 240
-     - 201.7 and 861.7
-     - 268.7 and 928.7
-   * - test and status pins, func and bist: half the period
+   * - core reset (``rst_core_n``), test and status pins, func and bist: half the period
      - 568.9 (602.4 at 1,204.7)
      - 532.9
      - 566.4
@@ -168,22 +164,22 @@ Timing across both levels
      - setup at SS, 1.2047 ns
      - hold at FF, 1.2047 ns
    * - func
-     - +6.9
-     - +10.6
-     - +73.9
-     - +10.6
+     - +58.8
+     - +3.2
+     - +125.8
+     - +3.2
    * - bist
-     - +6.9
-     - +10.6
-     - +73.9
-     - +10.6
+     - +58.8
+     - +3.2
+     - +125.8
+     - +3.2
    * - shift
-     - +2,458.8
-     - +10.6
-     - +2,458.8
-     - +10.6
+     - +2,456.2
+     - +3.2
+     - +2,456.2
+     - +3.2
 
-The worst setup paths run from ``rst_core_n`` through the credit stop's gate to ``gnt_credit`` (+6.9 ps at 1.1377 ns, with the pin's 240 ps outside); the worst inside a slice lies in the node free list's search (``u_node_free.ready_index``, +58.8 ps). The worst hold path runs from ``gnt2_slice[1]`` into the spine's grant register (+10.6 ps). ``make clock-report`` gives the insertion of ``clk_core`` at SS as 427.7 to 467.6 ps over every flop and SRAM clock pin of both levels, with 39.9 ps of skew and 500.3 ps as the latest late arrival. Every path through an SRAM uses its typical view with a 10% derate, so its slack at SS and FF is an estimate.
+The worst setup path lies inside a slice, in the node free list's search (``u_node_free.ready_index``, +58.8 ps); the credit stop's path from the reset synchronizer's first flop to ``gnt_credit`` keeps +136.1 ps. The worst hold path runs from ``gnt3_queue[0]`` into the spine's grant register (+3.2 ps). ``make clock-report`` gives the insertion of ``clk_core`` at SS as 426.5 to 463.4 ps over every flop and SRAM clock pin of both levels, with 36.9 ps of skew and 495.9 ps as the latest late arrival. Every path through an SRAM uses its typical view with a 10% derate, so its slack at SS and FF is an estimate.
 
 BIST
 ----

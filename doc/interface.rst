@@ -17,7 +17,7 @@ Clocks and resets
      - core clock, up to 878.91 MHz (period 1137.7 ps, the faster grade that the layouts are closed at from release 1.3) or at the specification's 830.08 MHz (period 1204.7 ps) in modes func and bist, 100 MHz in shift
    * - ``rst_core_n``
      - in
-     - core reset, active low, asynchronous at the pin; stops ``gnt_credit`` in the cycle in which it falls if it arrives within 240 ps of the ``clk_core`` edge
+     - core reset, active low, asynchronous at the pin; for the credit rule the scheduler drives it from a ``clk_core`` register (section Core reset alone)
    * - ``clk_reg``
      - in
      - register port clock, 200 MHz, asynchronous to ``clk_core``
@@ -25,14 +25,14 @@ Clocks and resets
      - in
      - register port reset, active low, asynchronous at the pin
 
-Each reset passes through a two-flop synchronizer in its own domain and is then used synchronously. The register port's logic samples the synchronized reset at the third edge of ``clk_reg`` after its pin changes. The core reset passes one more flop on its way up the spine, so the spine and slices sample it at the fourth edge of ``clk_core`` after the pin changes. Registered outputs show their reset values from that edge on, and leave them from the same edge after the pin rises. A reset therefore needs its clock running. ``gnt_credit`` is the exception: it is gated by the pin and by the synchronizer's output, so it is low from the cycle in which ``rst_core_n`` falls.
+Each reset passes through a two-flop synchronizer in its own domain and is then used synchronously. The register port's logic samples the synchronized reset at the third edge of ``clk_reg`` after its pin changes. The core reset passes one more flop on its way up the spine, so the spine and slices sample it at the fourth edge of ``clk_core`` after the pin changes. Registered outputs show their reset values from that edge on, and leave them from the same edge after the pin rises. A reset therefore needs its clock running. ``gnt_credit`` is the exception: it is gated by both flops of the synchronizer, so it is low from the cycle after the one in which ``rst_core_n`` falls.
 
 Every port that accepts a transfer refuses it while the logic behind it is in reset. ``enq_ready`` is low, grants are ignored and no credit is returned during a core reset, and ``reg_ack`` stays low during a register port reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A core reset clears every queue, both free lists, the grant queues, the credit counters, the drop-cause counters, the BIST results, the threshold table (to its reset value) and the queue profiles. Descriptors in flight are lost and no release is sent for them. After the reset each slice runs an initialization walk of 256 cycles, which writes every queue's head, tail, occupancy and copy count and clears every accepted and dropped count. During the walk ``enq_ready`` stays low, grants are ignored and slice register accesses wait. When its walk ends, each slice raises ``enq_ready`` and returns four credits on ``gnt_credit``, one per slot. No credit is returned from the cycle in which ``rst_core_n`` falls until then, whatever the reset's length. The scheduler must take its credits to zero whenever it asserts ``rst_core_n``, in the cycle in which the pin falls or in any cycle up to the end of the walk, and then holds exactly four credits a slice.
+A core reset clears every queue, both free lists, the grant queues, the credit counters, the drop-cause counters, the BIST results, the threshold table (to its reset value) and the queue profiles. Descriptors in flight are lost and no release is sent for them. After the reset each slice runs an initialization walk of 256 cycles, which writes every queue's head, tail, occupancy and copy count and clears every accepted and dropped count. During the walk ``enq_ready`` stays low, grants are ignored and slice register accesses wait. When its walk ends, each slice raises ``enq_ready`` and returns four credits on ``gnt_credit``, one per slot. ``gnt_credit`` may still pulse in the cycle in which ``rst_core_n`` falls; from the next cycle no credit is returned until then, for a reset of any legal length. The scheduler drives ``rst_core_n`` from a ``clk_core`` register. It takes its credits to zero at the first ``clk_core`` edge at which ``rst_core_n`` is low, whatever ``gnt_credit`` shows at that edge, or at any later edge up to the end of the walk, and then holds exactly four credits a slice after every core reset.
 
 The core takes no register request for the first 16 cycles after its reset, so that an acknowledge already on its way to the register side withdraws its request first. A register access that the core had taken but not finished when the core reset came is taken again after the reset and performed once more. It was never acknowledged, so the master sees exactly one acknowledge. An access that was already acknowledged is never repeated.
 

@@ -263,7 +263,7 @@ The register port is a four-phase request and acknowledge in ``clk_reg`` (Moguer
 
 Each reset is synchronized in its own domain and then used synchronously. No port accepts a transfer while the logic behind it is in reset.
 
-* A core reset alone clears the queues, free lists, grant queues, credits, drop-cause counters and BIST results, returns the threshold and profile tables to their reset values and starts the initialization walk of 256 cycles. During the reset and the walk ``enq_ready`` is low, grants are ignored, no credit is returned and no slice register access completes. The credits stop in the cycle in which the pin falls: ``gnt_credit`` is gated by the pin and by the synchronizer's output until the retimed reset holds the spine's credit register, so a scheduler that takes its count to zero in that cycle ends every core reset holding four credits a slice. At the end of its walk each slice returns four credits, one per slot. An access the core had taken but not finished is taken again after the reset and performed once more. It was not acknowledged before, so the master sees one acknowledge. The acknowledge of an access that was already acknowledged is held by the ``clk_reg`` flop, so it is neither dropped early nor repeated.
+* A core reset alone clears the queues, free lists, grant queues, credits, drop-cause counters and BIST results, returns the threshold and profile tables to their reset values and starts the initialization walk of 256 cycles. During the reset and the walk ``enq_ready`` is low, grants are ignored, no credit is returned and no slice register access completes. The credits stop from the first ``clk_core`` edge at which the pin is low: ``gnt_credit`` is gated by the AND of the synchronizer's two flops, which is low from that edge until the retimed reset holds the spine's credit register, so no path runs from the pin to ``gnt_credit``. ``gnt_credit`` may still pulse in the cycle in which the pin falls, and a scheduler that drives the pin from a ``clk_core`` register and takes its count to zero at the first edge at which the pin is low, without counting that pulse, ends every core reset holding four credits a slice. At the end of its walk each slice returns four credits, one per slot. An access the core had taken but not finished is taken again after the reset and performed once more. It was not acknowledged before, so the master sees one acknowledge. The acknowledge of an access that was already acknowledged is held by the ``clk_reg`` flop, so it is neither dropped early nor repeated.
 * A register port reset alone drops ``reg_ack`` and any request not yet acknowledged. The core side is not reset. The busy synchronizer resets to busy, so no new request is taken until the core has finished the dropped one and seen its request fall. A request in the first ``clk_reg`` cycle after the reset is acknowledged with its own data.
 
 The walk waits while ``bist_mode`` is high, with ``enq_ready`` and the credits held, because the collars would otherwise discard its writes (review R8). Slice register accesses are held during the reset and while the walk actually runs, and spine register accesses during the reset and its 16 settling cycles. BIST can therefore be started and read with ``bist_mode`` high from power-up (review S2).
@@ -471,10 +471,10 @@ The top's budgets are those of its neighbours, and stay in nanoseconds at either
      - 2,000
      - 2,964
      - 2,964
-   * - core reset ``rst_core_n``, to ``gnt_credit`` (660 ps outside) and to its synchronizer
-     - 240
-     - 202 and 862
-     - 269 and 929
+   * - core reset ``rst_core_n``, to its synchronizer, func and bist (50% of the period)
+     - 569 (602 at 1.2047 ns)
+     - 533
+     - 567
    * - test and status pins, func and bist (50% of the period)
      - 569 (602 at 1.2047 ns)
      - 533
@@ -484,7 +484,7 @@ The top's budgets are those of its neighbours, and stay in nanoseconds at either
      - 6,964
      - 6,964
 
-The core reset stops ``gnt_credit`` through one gate in the cycle in which it falls (section Register port and resets), so it must arrive by 240 ps, well before the grants' 660 ps, and the path from its pin to ``gnt_credit`` keeps 202 ps inside at the faster grade. Of these the gate, the port buffers and the wire take about 120 ps at SS, and the spread between the early and late clock arrival at the reference register, which a path from port to port does not share, takes about 60 ps (runs/33). The sign-off command's limits ask half a period of every input that they do not name, which beside ``gnt_credit``'s 660 ps leaves this path less than nothing, so the 240 ps budget stands as the top's one open sign-off item.
+In func and bist the core reset reaches only the two flops of its synchronizer, and the credit stop is taken from those flops (section Register port and resets), so no path runs from the pin to an output and the pin keeps the half period that the sign-off limits give every input they do not name.
 
 The slice budgets follow from these, and from what the top adds between its pins and the slice's. The enqueue and release pins of a slice abut the top's own pins, so the slice keeps the top's 540 ps and adds the top's port buffer, its wire, and the top's later mean clock arrival. Release 1.2's routed top spent 39 ps in the port buffer of its worst enqueue input, and its mean arrival at the registers was 16 ps later than the slices' own (the slice's clock pin plus the slice's mean insertion), so the slice budget is 600 ps (540, 40 for the buffer and 20 for the wire and the later mean). Release 1.2 gave 40 ps in all (580), which the top exceeded by 37 ps with a hold buffer on that input behind its port buffer. For hold, the slice's enqueue inputs take a minimum input delay of -25 ps: at FF the top's mean arrival and port buffer put an enqueue input at the slice's pin within a few ps of the slice's hold window, which release 1.2's top met with that hold buffer, and the slice now holds those 25 ps inside, on the loads that need them (section Hold repair targets). The other slice pins connect to a spine register across up to 550 um of spine wire, which takes the same time at either clock.
 
@@ -519,6 +519,7 @@ The RTL and the bench are frozen at each release, and change only for the reason
 * Release 1.3 makes new base layers of both levels, for the faster grade of section Clocks and modes, so the metal-only ECO has no base to be made on. The new base layers carry release 1.2's change, so its two patches are applied to the RTL and the bench as they stood, exactly as the build applied them, and the specification's bench is release 1.0's with the bench patch applied. The function is release 1.2's: a rebuild of release 1.2 and the RTL of release 1.3 take the same register accesses to the same results.
 * Release 1.4 added the scan test's capture mode and patterns, with the RTL unchanged.
 * Release 1.5 mends three faults of the RTL on legal input, each with a test of its own: the credits after a core reset's fall (section Register port and resets), the enqueue slots that count reads take (section Throughput), and BIST of the memories above 512 descriptors (section BIST). The bench is the project's own from this release; the specification's lock keeps its reference model. Both levels are laid out again from the new RTL.
+* Release 1.6 takes the credit stop from the reset synchronizer's two flops instead of the pin, under a credit rule that lets ``gnt_credit`` pulse in the cycle in which ``rst_core_n`` falls (section Register port and resets), and brings the bench's core reset test in line with that rule. The top is laid out again; the slice's layout is release 1.5's.
 
 Figures
 -------
