@@ -19,16 +19,16 @@ qm_top,bench_dequeue_latency_cycles,11
 qm_top,bench_slice_dequeue_mops,439
 qm_top,bench_slice_enqueue_mops,439
 qm_top,bench_slice_packet_mops,325
-qm_top,cell_area_um2,646.419
+qm_top,cell_area_um2,656.712
 qm_top,core_area_um2,161316
 qm_top,die_area_um2,162551
 qm_top,excepted_endpoints,856
 qm_top,exceptions,24
-qm_top,hold_slack_ns,0.009522
+qm_top,hold_slack_ns,0.005851
 qm_top,max_delays_ns,11.1377
 qm_top,period_ns,1.1377
-qm_top,power_mw,522.214
-qm_top,setup_slack_ns,0.065094
-qm_top,synth_cells,1852
+qm_top,power_mw,522.228
+qm_top,setup_slack_ns,0.05973
+qm_top,synth_cells,1851
 qm_top,timed_endpoints,11953
-qm_top,wire_length_um,286001
+qm_top,wire_length_um,288858
