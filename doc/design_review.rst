@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read, P1 to P7 from the work on the cells that the layout adds (release 1.1), E1 to E5 from a reading of release 1.2's plan (spare cells and a metal-only ECO) against the requirements and the release 1.1 records, E6 to E11 from the work on release 1.2, G1 to G5 from a reading of release 1.3's plan (an 878.91 MHz grade in new base layers, with release 1.2's change in the RTL) against the requirements and the release 1.2 records, G6 to G12 from the work on release 1.3, T1 to T5 from a reading of release 1.4's plan (a capture mode, stuck-at patterns and their coverage) against the requirements, the locked limits and the release 1.3 records, T6 to T10 from the work on release 1.4, U1 to U3 from a reading of release 1.4's RTL against the requirements, the interface and the specification, and U4 onwards from the work on release 1.5. No requirement was eased.
+Each row is a fault that a review found by working a concrete case through the design, with the fix the design now carries and the test or run that shows it. Rows R1 to R12 come from the review of the plan before any design work, S1 to S4 from the second review, H1 to H4 from a reading of the constraints, flow scripts and run records as a hand-off is read, P1 to P7 from the work on the cells that the layout adds (release 1.1), E1 to E5 from a reading of release 1.2's plan (spare cells and a metal-only ECO) against the requirements and the release 1.1 records, E6 to E11 from the work on release 1.2, G1 to G5 from a reading of release 1.3's plan (an 878.91 MHz grade in new base layers, with release 1.2's change in the RTL) against the requirements and the release 1.2 records, G6 to G12 from the work on release 1.3, T1 to T5 from a reading of release 1.4's plan (a capture mode, stuck-at patterns and their coverage) against the requirements, the locked limits and the release 1.3 records, T6 to T10 from the work on release 1.4, U1 to U3 from a reading of release 1.4's RTL against the requirements, the interface and the specification, and U4 onwards from the work on release 1.5; rows U1 and U4 give the credit stop as release 1.6 carries it. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -340,5 +340,5 @@ Each row is a fault that a review found by working a concrete case through the d
    * - U6
      - minor
      - The pattern generator does not model a scan enable fault in shift: a buffer input of a slice's scan enable tree stuck at 0 is left not detected, while the chain test detects it in simulation, and the scan enable pins stuck at 0 are counted untestable.
-     - None yet: the coverage is low by these faults, never high, and the agreement runs fail on the planted fault.
-     - ``make pattern-agree`` (runs/33)
+     - None yet: the coverage is low by these faults, never high. The agreement runs failed on such a planted fault on release 1.5's layout; on release 1.6's their sample of 40 faults holds none, and they pass.
+     - ``make pattern-agree`` (runs/33, runs/35)

@@ -1,7 +1,7 @@
 Moguer-QM integration
 =====================
 
-The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. Release 1.5 is the design these notes describe: layouts of both levels from the RTL with release 1.5's three mends (the credit stop at a core reset, count reads that leave packets their slots, and BIST of every memory above 512 descriptors), closed with ``clk_core`` at 878.91 MHz (period 1.1377 ns), in release 1.2's outlines, macro placement, pins and power grid, with spare cells. The same layouts serve the specification's 830.08 MHz grade, and flat timing is run at both periods. The slice is signed off; the top's whole run ends open on one item, ``rst_core_n``'s input budget of 240 ps (Clocks and resets), which the sign-off command's limits ask to be half a period, and the project writes no hand-off of it until it signs off. The last hand-off written is release 1.4's, whose RTL lacks release 1.5's mends. The figures here come from the work build of release 1.5 (runs/33), which built both levels from an empty build folder.
+The block is delivered as one hard macro, ``qm_top``, with the eight slices and the spine inside. Its ports and registers are specified in the Moguer-QM interface, and its floorplan, clocks and budgets in the Moguer-QM specification; the hand-off carries both beside these notes. Release 1.6 is the design these notes describe: the RTL with release 1.5's three mends (the credit stop at a core reset, count reads that leave packets their slots, and BIST of every memory above 512 descriptors) and release 1.6's credit stop from the reset synchronizer's flops (Clocks and resets), closed with ``clk_core`` at 878.91 MHz (period 1.1377 ns), in release 1.2's outlines, macro placement, pins and power grid, with spare cells. The slice's layout is release 1.5's and the top's is new. The same layouts serve the specification's 830.08 MHz grade, and flat timing is run at both periods. The figures here come from the work build of release 1.6 (runs/35).
 
 Views
 -----
@@ -200,7 +200,7 @@ The test pins, the chains and the BIST registers are listed in the pin map, ``qm
 
 A capture cycle sets ``scan_en`` low, forces the functional inputs, strobes the functional outputs and pulses one clock, ``clk_core`` or ``clk_reg``, never both. The tester must therefore drive the two clock pins independently during capture. Pulsed together, with their edges up to 2 ns apart, they would break hold on the paths between the clocks. The pattern file (STIL) holds one capture procedure for each clock, the load and unload procedure and the expected unload with unknown bits masked, and it was simulated on the routed netlist as handed off. The memories are black boxes in capture, and the resets are inputs like any other. The specification's section Scan test gives the whole procedure.
 
-The patterns are in the hand-off's ``test/qm_top.stil``: a chain test and 3,190 captures, 1,952,891 test cycles or 19.53 ms at 100 MHz. They were generated on the routed netlists of the hand-off, and every pattern passes a simulation of the routed top's netlist in which the memories start unknown. Their stuck-at test coverage is 88.90% of the block's 1,920,890 faults, with a fault coverage of 82.03%, and 85.29% when only the test pins serve. ``test/qm_top_coverage.rpt`` gives the coverage by class, level and module, and ``test/qm_top_faults_undetected.txt`` lists every fault that the patterns do not detect, with its class. The logic that only feeds the memories' inputs and the collars' BIST side are untestable by these patterns, so the memories' BIST run must be part of the production test.
+The patterns are in the hand-off's ``test/qm_top.stil``: a chain test and 3,227 captures, 1,975,535 test cycles or 19.76 ms at 100 MHz. They were generated on the routed netlists of the hand-off, and every pattern passes a simulation of the routed top's netlist in which the memories start unknown. Their stuck-at test coverage is 88.90% of the block's 1,920,820 faults, with a fault coverage of 82.03%, and 85.32% when only the test pins serve. ``test/qm_top_coverage.rpt`` gives the coverage by class, level and module, and ``test/qm_top_faults_undetected.txt`` lists every fault that the patterns do not detect, with its class. The logic that only feeds the memories' inputs and the collars' BIST side are untestable by these patterns, so the memories' BIST run must be part of the production test.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +227,7 @@ The block's grid is an M8 and M9 mesh that drops through M7 to the M6 straps of 
      - top
    * - power on the workload at 1.1377 ns, TT (estimate)
      - 64.78 mW, 57.15 mW of it in the ten SRAMs
-     - 522.21 mW, 519.2 mW of it in the eight slices
+     - 522.23 mW, 519.2 mW of it in the eight slices
    * - static drop, VDD (estimate)
      - 0.54% of the 1% share
      - 1.84% of the 2% share
@@ -240,7 +240,7 @@ The power comes from the whole sign-off runs, on the activity of the testbench's
 Measured figures
 ----------------
 
-The figures below come from the routed layouts of release 1.5 and their sign-off runs.
+The figures below come from the routed layouts of release 1.6 and their sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -250,11 +250,11 @@ The figures below come from the routed layouts of release 1.5 and their sign-off
    * - die
      - 258.5 um by 628.8 um, slices 108.0 um by 148.5 um
    * - logic cells as routed
-     - 26,589 per slice and 5,938 in the top, spare cells included (400 and 80), 218,650 in all
+     - 26,589 per slice and 5,922 in the top, spare cells included (400 and 80), 218,634 in all
    * - scan chains
      - 64 slice chains of 610 or 611 flops, 4 top chains of 139 flops
    * - ``deq0_valid`` clock to output, first entry of the Liberty table
-     - 555 ps at SS, 405 ps at TT, 321 ps at FF
+     - 578 ps at SS, 423 ps at TT, 334 ps at FF
 
 The SRAM views are typical only, so every figure that rests on them (their timing at SS and FF, and their power) is an estimate.
 

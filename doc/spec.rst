@@ -371,14 +371,14 @@ The logic of about 22,000 cells was estimated at 2,900 um2, which at 53% utiliza
 Cells, power and voltage thresholds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirements estimated the slice at about 22,000 cells and the block at about 191,000 as placed. The table gives the logic cells (tap, filler and decap cells aside) of the synthesized netlists and of the routed layouts of release 1.5 (runs/33), counted by the area report (``make area-report``). The slice's planned size is corrected from the estimate to its routed count of about 26,000 cells, 400 of them spare cells, as the spine's was, and no logic is added or taken away to meet an estimate.
+The requirements estimated the slice at about 22,000 cells and the block at about 191,000 as placed. The table gives the logic cells (tap, filler and decap cells aside) of the synthesized netlists and of the routed layouts of release 1.6 (runs/35), counted by the area report (``make area-report``). The slice's planned size is corrected from the estimate to its routed count of about 26,000 cells, 400 of them spare cells, as the spine's was, and no logic is added or taken away to meet an estimate.
 
 =====================  ====================  ==============  =============
 part                   requirements (cells)  synthesized     routed
 =====================  ====================  ==============  =============
 slice, each of eight   22,000                24,207          26,589
-spine                  15,000                1,852           5,938
-block                  191,000               195,508         218,650
+spine                  15,000                1,851           5,922
+block                  191,000               195,507         218,634
 =====================  ====================  ==============  =============
 
 The synthesized block is 2.4% over the requirements' estimate, and the layout steps add the rest of the 14.5%. The area report names each cell by the step that added it (the flow names the cells it adds by their purpose), and a cell that kept its synthesized name counts as synthesized even where it was resized:
@@ -386,24 +386,24 @@ The synthesized block is 2.4% over the requirements' estimate, and the layout st
 =====================================  =======  =======  ========
 cells                                  slice    top      block
 =====================================  =======  =======  ========
-synthesized netlist                    24,207   1,852    195,508
-removed or merged in the layout        -116     -13      -941
-hold buffers of the flow's repair      197      163      1,739
+synthesized netlist                    24,207   1,851    195,507
+removed or merged in the layout        -116     -34      -962
+hold buffers of the flow's repair      197      147      1,723
 hold buffers on enqueue branches       298      0        2,384
-timing repair buffers                  438      1,475    4,979
-repeaters for slew, load and length    559      812      5,284
-port buffers                           315      1,453    3,973
-clock tree                             162      70       1,366
-timing repair gate remaps              129      14       1,046
+timing repair buffers                  438      1,487    4,991
+repeaters for slew, load and length    559      803      5,275
+port buffers                           315      1,441    3,961
+clock tree                             162      72       1,368
+timing repair gate remaps              129      43       1,075
 tie cells at slice inputs              0        30       30
 scan lockup latches                    0        2        2
 spare cells                            400      80       3,280
-routed layout                          26,589   5,938    218,650
+routed layout                          26,589   5,922    218,634
 =====================================  =======  =======  ========
 
-In the slice, 110 of the 197 hold buffers of the flow's repair feed a scan input (1,419 of 1,605 in release 1.0), because the chain links are repaired to a target of their own, and 298 more delay the enqueue inputs' short branches (Hold repair targets). Placement keeps none of the buffers of its own timing-driven passes, so the slice's 559 repeaters are what the slew and load limits of its high-fanout nets need. The spine grows about three times: its synthesized logic is small, but it spans the 628.8 um height of the die between the slices' spine edges and the ports at its ends, so the repair of slew and load adds 812 repeaters, and its 1,464 signal pins take 1,453 port buffers. The router's noise cures, which buffered every net over the slices in release 1.0, are off (runs/25). The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000 (runs/10); the spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000 (review R10).
+In the slice, 110 of the 197 hold buffers of the flow's repair feed a scan input (1,419 of 1,605 in release 1.0), because the chain links are repaired to a target of their own, and 298 more delay the enqueue inputs' short branches (Hold repair targets). Placement keeps none of the buffers of its own timing-driven passes, so the slice's 559 repeaters are what the slew and load limits of its high-fanout nets need. The spine grows about three times: its synthesized logic is small, but it spans the 628.8 um height of the die between the slices' spine edges and the ports at its ends, so the repair of slew and load adds 803 repeaters, and its 1,464 signal pins take 1,441 port buffers. The router's noise cures, which buffered every net over the slices in release 1.0, are off (runs/25). The descriptor pool keeps 512 entries, the size that brings the synthesized total nearest the requirements' 191,000 (runs/10); the spine's own units (grant steering, lane and credit registers, the register port, BIST status and the reset tree) need far fewer cells than the requirements' 15,000 (review R10).
 
-Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells of the block. The area report counts them on the routed layouts of release 1.5 (runs/33): SLVT is 806 of the slice's 26,589 logic cells (3.03%), 506 of the top's 5,938 (8.52%), and 6,954 of the block's 218,650 (3.18%). Release 1.2's top used none; from release 1.3 the top may use SLVT cells as the slice does. The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
+Synthesis mixes LVT, RVT and SLVT cells, with SLVT at most 28% of the cells of the block. The area report counts them on the routed layouts of release 1.6 (runs/35): SLVT is 806 of the slice's 26,589 logic cells (3.03%), 197 of the top's 5,922 (3.33%), and 6,645 of the block's 218,634 (3.04%). Release 1.2's top used none; from release 1.3 the top may use SLVT cells as the slice does. The static IR drop limit of 3% per rail is divided between the levels, because their drops add. A slice may drop 1% and the top grid 2%. The drop is analysed with 2.5 mW per SRAM. Each slice has M1 and M2 rails and M5 and M6 straps, and the top grid is an M8 and M9 mesh that drops through M7 to the slices' M6 straps. The SRAM views are typical only, so their paths carry a 10% derate and the figures that rest on them are estimates.
 
 Hold repair targets
 ~~~~~~~~~~~~~~~~~~~
@@ -441,7 +441,7 @@ The gates take the drive of the netlist's common cells. A metal-only change cann
 
 The count follows from area. One island is 1.152 um2, and about 1.25% of the slice's 3,884 um2 of logic cells is 48 um2, so the slice carries 40 islands (46.1 um2, 1.18%). They stand on a grid of 4 columns and 10 rows over the logic region, from the core's west edge to the pin keep-out of the inner SRAM column (58.3 um by 146.3 um). The pitch is 14.6 um in both directions, so every logic cell of the slice lies within 7.3 um in x and 7.3 um in y of an island that has each kind. The spine carries 8 islands (9.2 um2, 1.33% of the top's 695 um2 of logic cells) down its middle, one in each eighth of the die's height, 78.3 um apart, which puts every spine cell within 39 um along the spine and 18 um across it of one. The block then holds 3,280 spare cells (378 um2, 1.19% of its logic cell area), and 214,420 logic cells in all (runs/27). At 2%, about 80 islands a slice, the block would hold some 6,400 spare cells, and the 220,000-cell target of release 1.2 would not be met (review E5).
 
-The islands are placed after global placement and legalized with the other cells. The area report counts the spares as their own class, checks that each kind stands in every island as placed (no repair removed or resized one), and gives the slice's utilization with and without them (53.2% and 52.9% in release 1.5, tap cells aside). In release 1.5 the same islands are 1.17% of the slice's 3,928 um2 of logic cells, 1.43% of the top's 646 um2 and 1.18% of the block's (runs/33).
+The islands are placed after global placement and legalized with the other cells. The area report counts the spares as their own class, checks that each kind stands in every island as placed (no repair removed or resized one), and gives the slice's utilization with and without them (53.2% and 52.9% in release 1.6, whose slice is release 1.5's, tap cells aside). In release 1.6 the same islands are 1.17% of the slice's 3,928 um2 of logic cells, 1.40% of the top's 657 um2 and 1.18% of the block's (runs/35).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -314,3 +314,12 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - as record 33
      - 0 / 0 (slice: 111 of 165 windows over 12 runs)
      - 3,928 slice, 646 top
+   * - 35_credit_stop_from_registers
+     - top
+     - credit stop from the reset synchronizer's flops, rst_core_n back at half a period, new layout of the top against release 1.5's slice; top whole run passes all but levels (the slice's run predated the change), slice SIGNOFF PASS on the new bench
+     - +63.1 slice, +59.7 top
+     - 0
+     - +12.2 slice, +5.9 top
+     - slice as record 33, top 0
+     - 0 / 0
+     - 3,928 slice, 657 top
