@@ -323,3 +323,12 @@ One row per run that decided something. Slack in ps at SS for setup and at FF fo
      - slice as record 33, top 0
      - 0 / 0
      - 3,928 slice, 657 top
+   * - 36_release_1.6
+     - both
+     - release 1.6 from a clean checkout of commit ad1e18b: make signoff under the release bars (SIGNOFF PASS at both levels in four modes), make patterns, make pattern-checks and make handoff all pass; CI passes; top DRC draws
+     - +63.1 slice, +59.7 top
+     - 0
+     - +12.2 slice, +5.9 top
+     - as record 35
+     - 0 / 0 (top: 829 of 1,638 windows over four runs)
+     - 3,928 slice, 657 top
